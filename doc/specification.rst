@@ -1,0 +1,475 @@
+.. ==========================================================================
+.. specification.rst: Busanport-EFPGA block specification
+.. ==========================================================================
+
+===================================
+Busanport-EFPGA block specification
+===================================
+
+1 Design
+========
+
+Busanport-EFPGA is an embedded FPGA array for a networking SoC. It contains
+eight identical logic-cluster tiles in two rows of four and a configuration
+top in a strip along the array's south edge. It is implemented in ASAP7 with
+a 1.05 GHz user clock. The tile is a hardened block placed eight times in one
+orientation (R0). The top contains the configuration controller, the register
+port, the tile clock roots and the I/O blocks.
+
+The design has two sign-off levels, listed in the following table.
+
+=========  ===============  ===========================  ==========================
+Level      Module           Sign-off configuration       Planned cells
+=========  ===============  ===========================  ==========================
+Tile       ``efpga_tile``   ``signoff/efpga_tile.toml``  35,000 at six clusters
+Top        ``efpga_top``    ``signoff/efpga_top.toml``   From its first synthesis
+=========  ===============  ===========================  ==========================
+
+The top instantiates the tiles as ``u_tile_0`` to ``u_tile_7``, numbered row
+by row from the south-west corner. Row 0 holds tiles 0 to 3 from west to east,
+and row 1 holds tiles 4 to 7.
+
+2 Parameters
+============
+
+The array is sized by one parameter. The other sizes are fixed.
+
+================  =======================  ====================================================
+Parameter         Value                    Note
+================  =======================  ====================================================
+``N_CLUSTERS``    4 to 7, planned 6        Clusters per tile, set from the first synthesis
+``TRACKS``        32                       Wires per direction on each side of a cluster
+``CLUSTER_BITS``  1,395                    Configuration bits per cluster (section 3.7)
+``CFG_BITS``      ``N_CLUSTERS * 1395``    Configuration bits per tile
+``CHAIN_DEPTH``   ``ceil(CFG_BITS / 32)``  Frames per tile, 262 at six clusters
+``SCAN_CHAINS``   8                        Scan chains per tile and at the top
+================  =======================  ====================================================
+
+3 Tile
+======
+
+3.1 Cluster column
+------------------
+
+The clusters of a tile are stacked in one column, with cluster 0 at the
+south. Each cluster has 32 incoming and 32 outgoing wires on each of its four
+sides. The north wires of cluster ``c`` connect to the south wires of cluster
+``c+1``. The tile's south wires are those of cluster 0 and its north wires
+those of cluster ``N_CLUSTERS-1``. The west and east wires of cluster ``c``
+are bits ``32c`` to ``32c+31`` of ``w_in``, ``w_out``, ``e_in`` and
+``e_out``.
+
+Sides are numbered as follows: 0 south, 1 east, 2 north, 3 west.
+
+3.2 Cluster
+-----------
+
+Each cluster contains two slices, an input crossbar, a switch box and its
+configuration bits. Slice 0 is the memory slice.
+
+The cluster has 24 outputs, which feed the crossbar and the switch box. They
+are numbered as follows.
+
+==========  ==========================================================
+Output      Source
+==========  ==========================================================
+0 to 7      Flops 0 to 7 of slice 0
+8 to 15     Flops 0 to 7 of slice 1
+16 to 19    Combinational outputs 0 to 3 of slice 0, after the hold gates
+20 to 23    Combinational outputs 0 to 3 of slice 1, after the hold gates
+==========  ==========================================================
+
+3.3 Crossbar
+------------
+
+The crossbar has 64 sources and 71 outputs. Each output selects one source
+by a 6-bit value ``sel``. Sources 0 to 39 are track inputs and sources 40 to
+63 are cluster outputs 0 to 23.
+
+Track input ``t`` is the incoming wire with index ``3*(t mod 10) + side`` on
+side ``floor(t / 10)``. The ten south inputs therefore read wires 0, 3, 6 to
+27, the east inputs wires 1, 4 to 28, the north inputs wires 2, 5 to 29 and
+the west inputs wires 3, 6 to 30.
+
+The outputs are numbered as follows.
+
+===========  ===================================================
+Output       Destination
+===========  ===================================================
+0 to 23      Slice 0, LUT ``k`` input ``m`` at ``6k + m - 1``
+24 to 31     Slice 0, bypass inputs 0 to 7
+32, 33, 34   Slice 0, CE, SR, carry-in
+35 to 69     Slice 1, in the same order as outputs 0 to 34
+70           Memory slice write enable (WE)
+===========  ===================================================
+
+LUT inputs are numbered 1 to 6. The LUT-input outputs (0 to 23 and 35 to 58)
+are built as a track half and a feedback half joined by an OR cell, so that
+the arcs from track inputs can be disabled in timing (section 8).
+
+3.4 Switch box
+--------------
+
+Each of the 128 outgoing wires, on side ``d`` with index ``i``, selects one
+source by a 3-bit value ``v``.
+
+=====  =====================================================
+``v``  Source
+=====  =====================================================
+0      Incoming wire ``i`` on side ``(d+1) mod 4``
+1      Incoming wire ``i`` on side ``(d+2) mod 4``
+2      Incoming wire ``i`` on side ``(d+3) mod 4``
+3      Cluster output ``i mod 24``
+4      Cluster output ``(i + 8) mod 24``
+5      Cluster output ``(i + 16) mod 24``
+6, 7   Constant 0
+=====  =====================================================
+
+The incoming-wire half and the cluster-output half are joined by an OR cell,
+so that the arcs from incoming wires can be disabled in timing.
+
+3.5 Slice
+---------
+
+A slice contains four 6-input LUTs (A to D, numbered 0 to 3), two F7 muxes,
+one F8 mux, a 4-bit carry chain and eight flops.
+
+LUT ``k`` outputs bit ``i`` of its 64-bit truth table, where
+``i = sum(in_m << (m-1))`` over its inputs ``m`` = 1 to 6.
+
+The wide-function muxes are selected by bypass inputs:
+
+* ``F7AB = bypass[1] ? LUT_B : LUT_A``
+* ``F7CD = bypass[5] ? LUT_D : LUT_C``
+* ``F8 = bypass[3] ? F7CD : F7AB``
+
+The wide result of position ``k`` is ``F7AB``, ``F8``, ``F7CD`` and ``F8``
+for ``k`` = 0 to 3.
+
+Carry bit ``k`` takes its operands ``a_k`` and ``b_k`` from the crossbar
+outputs that feed inputs 1 and 2 of LUT ``k``. Propagate is
+``p_k = a_k ^ b_k`` and generate is ``g_k = a_k & b_k``. The slice computes
+its four sums and its carry-out for a carry-in of 0 and of 1 by lookahead,
+and selects both by its carry-in (carry select). The carry-out is
+``cout0 | (cin & cout1)``, built as one AO21 cell whose ``cin`` arc is
+disabled in timing. The sum bit is ``sum_k = p_k ^ c_k``.
+
+The slice's carry-in is the crossbar's carry-in output when the slice's
+``cin_select`` bit is 1, and otherwise the chain input. The chain input of
+slice 1 is the carry-out of slice 0. The chain input of slice 0 is the
+carry-out of slice 1 in the cluster below, or the tile's ``carry_in`` for
+cluster 0. The tile's ``carry_out`` is the carry-out of slice 1 of the top
+cluster.
+
+Combinational output ``k`` is selected by the 2-bit ``out_select_k``: 0 LUT
+``k``, 1 the wide result of position ``k``, 2 ``sum_k``, 3 the slice's
+carry-out. It then passes a hold gate (section 3.8).
+
+Flop ``j`` (0 to 7) sits at position ``k = floor(j / 2)``. Its data is
+selected by the 2-bit ``data_select_j``: 0 LUT ``k``, 1 the wide result of
+position ``k``, 2 ``sum_k``, 3 ``bypass[j]``. All eight flops share the
+slice's CE and SR inputs. On each edge of the cluster's user clock a flop
+loads its 1-bit ``init_j`` when the tile's ``user_rst`` is high, or when
+``sr_used`` is 1 and SR is high. Otherwise it loads its data when
+``ce_used`` is 0 or CE is high, and keeps its value otherwise.
+
+3.6 Memory slice
+----------------
+
+Slice 0 of each cluster can run its LUTs as memory, by the cluster's 2-bit
+``memory_mode``: 0 LUT, 1 RAM64, 2 SRL32, 3 LUT.
+
+In RAM64 mode each LUT is a 64x1 RAM. The write address is the six inputs of
+LUT D, the write data of LUT ``k`` is ``bypass[2k]``, and the write enable is
+the crossbar's WE output. Writes happen on the rising user clock edge. Reads
+are asynchronous through the LUT's own inputs, so a write is readable in the
+next cycle.
+
+In SRL32 mode each LUT's bits 0 to 31 form a shift register. On an enabled
+edge, bit 0 loads ``bypass[2k]`` and bit ``n`` loads bit ``n-1``. Bits 32 to
+63 keep their values. The read index ``i`` takes input 6 as 0.
+
+A memory write or shift happens on an edge only when all of the following
+hold: the mode is RAM64 or SRL32, WE is high, ``fabric_live`` is high, the
+tile's ``user_rst`` is low, ``test_mode`` is low and the cluster is enabled.
+The memory slice's bits are then clocked by the OR of the tile's
+configuration clock and a gated copy of the cluster's user clock. Only one of
+the two runs in any mode.
+
+3.7 Configuration bits
+----------------------
+
+Every LUT, routing and mode bit is a flop. A cluster's 1,395 bits are laid
+out as follows, with offsets within the cluster.
+
+=============  =====  ======================================================
+Offset         Bits   Field
+=============  =====  ======================================================
+0              291    Slice 0
+291            291    Slice 1
+582            426    Crossbar, 6 bits for each output 0 to 70, output 0 first
+1008           384    Switch box, 3 bits for each outgoing wire
+1392           1      Cluster enable
+1393           2      ``memory_mode``
+=============  =====  ======================================================
+
+The switch box's wire on side ``d`` with index ``i`` takes bits
+``1008 + 3*(32d + i)`` upwards. A slice's 291 bits are laid out as follows.
+
+=============  =====  ==============================================================
+Offset         Bits   Field
+=============  =====  ==============================================================
+0              256    Truth tables of LUT A to D, 64 bits each, bit ``i`` at ``64k + i``
+256            24     Flop ``j``: ``data_select_j`` at ``256 + 3j``, ``init_j`` at ``258 + 3j``
+280            8      ``out_select_k`` at ``280 + 2k``
+288            1      ``ce_used``
+289            1      ``sr_used``
+290            1      ``cin_select``
+=============  =====  ==============================================================
+
+Multi-bit fields are stored least significant bit first. Cluster ``c``
+starts at tile bit ``1395c``. Bits ``CFG_BITS`` to ``32*CHAIN_DEPTH - 1``
+are padding flops that make every chain the same depth.
+
+3.8 Hold gates
+--------------
+
+Each combinational output of a slice passes an AND gate with
+``fabric_live`` before it reaches the switch box or the crossbar. The tile's
+``carry_out`` and the paths from the LUTs to the slice's own flops do not
+pass one. The gates are kit cells behind a wrapper, so their names are
+stable.
+
+3.9 Clocks in the tile
+----------------------
+
+The tile's ``user_clk`` is already gated at the top. A clock gate per cluster
+stops it when the cluster's enable bit is 0. The cluster gate passes the
+clock while ``test_mode`` is high. All configuration flops but the memory
+slice's LUT bits are clocked by the tile's ``cfg_clk``, which the top gates
+for each shift.
+
+4 Configuration frames
+======================
+
+The tile's bits form 32 shift chains of ``CHAIN_DEPTH`` flops. Tile bit
+``b`` belongs to chain ``b mod 32``. A frame is one 32-bit word for each
+tile, and frame ``f`` (0 to ``CHAIN_DEPTH-1``) carries tile bits ``32f`` to
+``32f + 31``, bit ``c`` of the word holding tile bit ``32f + c``.
+
+Frames are loaded in order, frame 0 first. On each shift, bit ``c`` of
+``cfg_frame_in`` enters chain ``c``, and the frame at the chains' far end
+leaves on ``cfg_frame_out``. After ``CHAIN_DEPTH`` shifts the first frame
+loaded stands at the far end, so frames leave in the order in which they
+were loaded.
+
+5 Top
+=====
+
+5.1 Register port
+-----------------
+
+A transfer completes on the rising edge of ``cfg_clk`` at which ``reg_req``
+and ``reg_ack`` are both high. ``reg_we`` selects a write. A read's
+``reg_rdata`` is valid in the cycle in which the transfer completes, and is
+0 in every other cycle. ``reg_ack`` is high in every cycle after the first
+edge at which ``cfg_rst_n`` is sampled high, and low while the configuration
+reset is held. One transfer can complete in every cycle.
+
+The registers are listed in the following table, by word address.
+
+=========  ===================  ======  =======================================================
+Address    Name                 Access  Content
+=========  ===================  ======  =======================================================
+0x0000     ``ID``               R       0x45465041
+0x0001     ``PARAMS``           R       [7:0] tiles (8), [15:8] ``N_CLUSTERS``, [31:16] ``CHAIN_DEPTH``
+0x0002     ``CONTROL``          RW      [0] ``USER`` request, [15:8] ``TILE_ENABLE``; other bits read 0
+0x0003     ``STATUS``           R/W1C   [0] ``USER_ACTIVE``, [1] ``MODE_BUSY``, [2] ``READBACK_ACTIVE``,
+                                        [3] ``ERROR`` (write 1 to clear), [31:16] ``FRAME_COUNT``
+0x0010     ``FRAME_DATA``       W       Next configuration word
+0x0011     ``READBACK_START``   W       Any write starts a readback
+0x0012     ``READBACK_DATA``    R       Next readback word
+=========  ===================  ======  =======================================================
+
+A read of any other address returns 0. A write to any other address, or to a
+read-only register, completes and changes nothing. ``CONTROL`` resets to 0.
+
+5.2 Configuration loading
+-------------------------
+
+The controller is in configuration mode when ``CONTROL.USER`` is 0 and the
+synchronized user-mode acknowledge is 0. Only then can a shift happen.
+
+Each ``FRAME_DATA`` write in configuration mode stores its word in the
+staging frame, for tile 0 first and tile 7 last, by a word index that counts
+0 to 7. On the edge after the eighth word, every tile shifts once, in
+parallel, taking its staging word. The frame that leaves each tile is
+captured in that tile's readback buffer. The next frame's first word can be
+written on that same edge, so a bitstream loads at one word per
+configuration cycle with no stall. ``STATUS.FRAME_COUNT`` counts load shifts
+since the configuration reset, modulo 65,536.
+
+A ``FRAME_DATA`` write outside configuration mode changes nothing and sets
+``STATUS.ERROR``.
+
+5.3 Readback
+------------
+
+A ``READBACK_START`` write in configuration mode clears both word indexes,
+sets ``STATUS.READBACK_ACTIVE`` and makes one recirculating shift on the
+next edge. In a recirculating shift each tile's ``cfg_frame_out`` returns to
+its ``cfg_frame_in``, and its readback buffer captures the frame that
+leaves.
+
+Each ``READBACK_DATA`` read returns the readback buffer word of the tile
+given by the readback word index, and advances the index. While a readback
+is active, the eighth read of a frame makes a recirculating shift on the
+next edge, unless it ends frame ``CHAIN_DEPTH-1``. That read ends the
+readback instead. Reading ``CHAIN_DEPTH`` frames therefore returns frames 0
+to ``CHAIN_DEPTH-1`` and leaves every chain as it was.
+
+A read returns the buffer as it stands after every shift that earlier
+transfers requested. In the cycle before a pending shift, the read
+therefore returns the tile's ``cfg_frame_out``, which that shift will
+capture.
+
+A ``READBACK_DATA`` read with no readback active returns the buffer of the
+word index's tile, advances the index, and shifts nothing. Each load shift
+clears the readback word index, so eight reads after a load shift return
+the frame that left each tile. A ``FRAME_DATA`` write ends an active
+readback. A ``READBACK_START`` outside configuration mode changes nothing and
+sets ``STATUS.ERROR``.
+
+5.4 Modes and the mode change
+-----------------------------
+
+``CONTROL.USER`` is the user-mode request level. It crosses to the user
+domain through a two-flop synchronizer. The user-domain mode register holds
+the array live flag and the eight tile enables:
+
+* While the synchronized request is 0, the live flag and every tile enable
+  are cleared on every user clock edge.
+* On the edge at which the synchronized request is first seen at 1, the live
+  flag is set and the tile enables load ``CONTROL.TILE_ENABLE``. A change of
+  ``TILE_ENABLE`` in user mode takes effect at the next entry.
+
+All eight tile user-clock gates and the live flag therefore change on one
+edge. The live flag returns to the configuration domain through a two-flop
+synchronizer as the user-mode acknowledge, read as ``STATUS.USER_ACTIVE``.
+``STATUS.MODE_BUSY`` is high while the request and the acknowledge differ.
+The controller opens no configuration clock gate while the acknowledge is 1,
+so a shift never overlaps a running tile user clock.
+
+The tile's ``user_rst`` is one user-domain register for all tiles. It is high
+while the live flag is low, while ``user_rst_n`` is low, and for the first
+two gated edges after the live flag rises. With edge T the one at which the
+live flag rises, the tiles' flops load their initial values on edges T+1 and
+T+2 and run from T+3.
+
+``fabric_live`` is the AND of the live flag, the level of the ``user_rst_n``
+port and the inverse of ``test_mode``. It is low from time zero while the
+user reset is held, and low whenever test data stands in the configuration
+bits.
+
+5.5 I/O blocks
+--------------
+
+``user_in[32t+31:32t]`` is registered and drives the 32 incoming south wires
+of tile ``t`` (0 to 3). The 32 outgoing south wires of tile ``t`` are
+registered and drive ``user_out[32t+31:32t]``. An input register loads 0 on
+an edge at which ``user_rst_n`` is sampled low. An output register loads 0
+whenever the tile's ``user_rst`` will be high after the edge, so
+``user_out`` is 0 until the fabric has left its start-up reset.
+
+The array's other outer edges are tied off. Incoming west wires of tiles 0
+and 4, incoming east wires of tiles 3 and 7, incoming north wires of tiles 4
+to 7 and the carry-in of tiles 0 to 3 are driven low. The outgoing wires on
+those edges and the carry-out of tiles 4 to 7 are left open.
+
+5.6 Clock roots
+---------------
+
+Each tile has a user-clock gate, enabled by its tile enable, and a
+configuration-clock gate, enabled for each shift. Both pass the clock while
+``test_mode`` is high.
+
+6 Resets
+========
+
+Both resets are synchronous to their own clocks and active low.
+
+===============  ===================================  ==========================================================
+Reset            Minimum length                       Effect alone
+===============  ===================================  ==========================================================
+``cfg_rst_n``    8 ``cfg_clk`` cycles, ``user_clk``   Clears ``CONTROL``, ``STATUS.ERROR``, ``FRAME_COUNT``,
+                 running                              both word indexes, the readback state, pending shifts,
+                                                      the staging frame and the readback buffers.
+                                                      ``reg_ack`` is low. In user mode the request falls, so
+                                                      user mode ends through the ordinary handshake.
+                                                      Configuration bits are kept
+``user_rst_n``   2 ``user_clk`` cycles                Holds the fabric at once, clears the I/O registers and
+                                                      loads every slice flop's initial value from the next
+                                                      edge. Memory bits are not written. The mode and the
+                                                      configuration bits are kept
+===============  ===================================  ==========================================================
+
+The configuration reset's length covers the request's synchronizer, the
+user-domain mode register and the acknowledge's synchronizer, so the
+controller leaves reset in configuration mode. At power-up both resets are
+held together for the configuration reset's minimum length.
+
+7 Clocks and modes
+==================
+
+The clocks are listed in the following table.
+
+============  ========  =================================================================
+Clock         Period    Domain
+============  ========  =================================================================
+``user_clk``  0.952 ns  Slice flops, memory bits in user mode, I/O registers, mode register
+``cfg_clk``   4.0 ns    Register port, controller, configuration chains
+============  ========  =================================================================
+
+The two clocks are asynchronous. The sign-off modes are ``user``,
+``config`` and ``shift``, in that order, at both levels. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+
+8 Timing
+========
+
+The timed paths are set by the following path classes, each within one user
+cycle.
+
+=================  ==================================================================================
+Class              Path
+=================  ==================================================================================
+Fixed path 1       Slice flop, crossbar feedback, one LUT, F7, F8, flop of the same cluster
+Fixed path 2       8-bit add from slice flops through the crossbar and carry gates, across two slices
+                   and one cluster boundary, also across a tile boundary
+One hop            Slice flop, switch box, one track, neighbour's crossbar, bypass, CE or SR, flop
+Inputs             Input register, a south wire that cluster 0 reads, bypass, CE or SR, flop
+Memory             RAM write, asynchronous read in the next cycle, slice flop
+Ports              User ports at 45% of the period, register port at 40% of 4 ns
+=================  ==================================================================================
+
+The constraints disable timing at exactly these points:
+
+1. the switch box's arcs from incoming wires (every switch-box loop is broken
+   and a timed route is one hop);
+2. both arcs of every hold gate (every loop through logic is broken);
+3. each slice's carry-in to carry-out arc (a timed carry spans two slices);
+4. the crossbar's arcs from track inputs into the LUT-input muxes, which
+   also feed the carry operands.
+
+Longer chains are timed per bitstream from the delay table that is handed
+over. Configuration bits are static in user mode. The memory slice's bits
+are timed on ``user_clk``.
+
+9 Test
+======
+
+Every flop becomes a scan flop. The tile has eight scan chains: chains 0 to 5
+on ``cfg_clk`` and chains 6 and 7 on ``user_clk``. At the top, chain ``n``
+runs from ``scan_in[n]`` through chain ``n`` of tiles 0 to 7 and the top's
+own flops of that clock to ``scan_out[n]``. In the RTL the scan outputs are
+tied low and the chains are stitched in the flow.
