@@ -1,0 +1,186 @@
+.. ==========================================================================
+.. design_review.rst: faults found in the plan and their cover
+.. ==========================================================================
+
+==================================
+Busanport-EFPGA plan review record
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the block specification and the test
+or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) and are described in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - A hop from a flop in ``u_tile_0`` through its switch box and
+       ``u_tile_1``'s crossbar into LUT, F7 and F8 needs about 1.0 ns at SS,
+       against 0.952 ns.
+     - Serious
+     - A timed hop ends at a bypass, CE or SR input. The crossbar's arcs
+       from track inputs into LUT-input muxes are disabled (specification,
+       section 8, point 4).
+     - Flat timing at SS in ``user`` from ``u_tile_0`` ``e_out`` to a
+       bypass-fed flop in ``u_tile_1``, after the first placement.
+   * - DR-02
+     - Fixed path 2 with a LUT as propagate, from the top cluster of
+       ``u_tile_0`` into ``u_tile_4``, needs about 998 ps.
+     - Serious
+     - Carry operands reach dedicated propagate and generate gates from the
+       crossbar. No LUT is on the carry path.
+     - Flat timing from slice flops through ``u_tile_0`` ``carry_out`` into
+       ``u_tile_4`` at SS; bench run ``test=carry``.
+   * - DR-03
+     - A 50/50/20 ps skew split leaves no room for derate on unshared
+       insertion, and 50 ps inside a tile breaks the 47.6 ps port-register
+       window.
+     - Serious
+     - At most 30 ps inside a tile and 40 ps between tile clock pins after
+       insertion. The rest is left for derate.
+     - Tile ``port_skew_ns`` at each corner and the flat skew script.
+   * - DR-04
+     - Tile power taken on the corner tile ``u_tile_0`` is about 12% under
+       an interior tile's.
+     - Serious
+     - Tile power is counted on ``u_tile_1``. The virus toggles ``user_in``
+       and every outgoing track.
+     - Instance power of ``u_tile_0``, ``u_tile_1`` and ``u_tile_5`` in the
+       top's power report.
+   * - DR-05
+     - Power averaged over a whole run with a long configuration load reads
+       about a fifth of the virus power.
+     - Serious
+     - The workload prints ``FIGURE virus_start_ns`` and
+       ``FIGURE virus_end_ns`` and power is windowed to them. The idle run
+       does the same.
+     - Sign-off power with the window; bench runs ``test=workload`` and
+       ``test=idle``.
+   * - DR-06
+     - A readback shift in the cycle after the eighth read makes the next
+       read return the previous frame's word.
+     - Serious
+     - A read returns the buffer as it stands after every shift that
+       earlier transfers requested, through a bypass from
+       ``cfg_frame_out`` while a shift is pending.
+     - Back-to-back readback of a known bitstream, every word compared with
+       the model (``test=readback``).
+   * - DR-07
+     - 88 of the 128 inputs reach logic only through switch boxes whose
+       arcs are cut, so they had no signed-off path.
+     - Serious
+     - The timed input path is defined as the ten south wires that cluster
+       0's crossbar reads. The others are routes in the delay table.
+     - Input paths from every input register in ``user`` at SS, listed by
+       class.
+   * - DR-08
+     - Eight enable synchronizers let two tiles start on different edges, so
+       a counter split across them loses a carry.
+     - Serious
+     - One synchronized request loads one user-domain register that drives
+       all eight gates and the live flag on the same edge.
+     - Repeated start and stop with a counter split across tiles 0 and 4
+       (``test=modes``).
+   * - DR-09
+     - Tile user clocks are stopped in configuration mode, so a synchronous
+       user reset never reaches the slice flops before user mode.
+     - Serious
+     - The tiles' ``user_rst`` is held for the first two gated edges of
+       every entry into user mode.
+     - Reconfiguration and entry with no second user reset
+       (``test=modes``).
+   * - DR-10
+     - Output registers sample ``s_out`` while switch-box bits shift.
+     - Serious
+     - Output registers hold 0 until the start-up reset has ended.
+     - ``user_out`` checked at 0 through a full load (``test=modes``,
+       ``test=workload``); crossings check in ``config``.
+   * - DR-11
+     - A configuration reset in user mode forced the hold gates at an
+       arbitrary point of the user cycle and switched the memory clock.
+     - Serious
+     - ``fabric_live`` is user-domain. A configuration reset ends user mode
+       through the ordinary handshake. The memory clock is the OR of two
+       root-gated clocks with no select.
+     - Configuration reset at several user-clock phases during RAM traffic,
+       then readback (``test=resets``).
+   * - DR-12
+     - In scan shift a scan-flop clock select switched the memory clock on
+       every cycle.
+     - Serious
+     - No select exists. In ``test_mode`` the memory gate is closed and the
+       memory bits shift on ``cfg_clk``.
+     - Scan shift simulation of the netlist through every chain.
+   * - DR-13
+     - The top's content gives 5,000 to 10,000 cells, not 30,000, so tiles
+       sized against 30,000 miss the total by about 20,000.
+     - Lower
+     - The top's size comes from its first synthesis, and ``N_CLUSTERS`` is
+       set against 310,000 less that figure. No logic is added.
+     - Trial synthesis of ``efpga_top`` with the tiles as black boxes.
+
+2 Second review
+===============
+
+A second reading of the plan gave the following cases. Each held for the
+plan, and each fix is part of the block specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SR-1
+     - A RAM whose write enable comes from a flop left at 1 is written on
+       the first start-up edge, and an SRL32 shifts on every start-up edge.
+     - Serious
+     - The memory gate is closed while the tile's ``user_rst`` is high or
+       ``fabric_live`` is low.
+     - RAM and SRL32 with enable flops at init 1, contents read back after
+       start-up (``test=memory``).
+   * - SR-2
+     - Readback began with an old frame, and reading the last frame rotated
+       the chains by one.
+     - Serious
+     - A readback starts with one recirculating shift, and the last frame's
+       eighth read makes none.
+     - Readback of every frame twice, then user mode on the same
+       configuration (``test=readback``).
+   * - SR-3
+     - In scan shift the live flag is a scan flop, so shifted data could
+       release the fabric and let inverting LUT loops oscillate.
+     - Serious
+     - ``fabric_live`` is forced low while ``test_mode`` is high, after the
+       live flag.
+     - Scan shift simulation; four-state run with ``test_mode`` high.
+   * - SR-4
+     - At power-up nothing cleared the live flag and tile enables.
+     - Serious
+     - The request is a synchronized level. While it is 0, the live flag
+       and every enable are cleared on every user clock. The configuration
+       reset's minimum length covers this.
+     - Resets from a random start state (``test=resets``) and the sign-off
+       gate simulations from random starts.
+   * - SR-5
+     - A flop left at 1 by the previous run showed on ``user_out`` for one
+       cycle at the start of user mode.
+     - Serious
+     - Output registers load 0 whenever the tiles' ``user_rst`` will be
+       high after the edge.
+     - Entry into user mode after a run that left flops at 1
+       (``test=modes``).
