@@ -37,13 +37,25 @@ The array is sized by one parameter. The other sizes are fixed.
 ================  =======================  ====================================================
 Parameter         Value                    Note
 ================  =======================  ====================================================
-``N_CLUSTERS``    4 to 7, planned 6        Clusters per tile, set from the first synthesis
+``N_CLUSTERS``    4                        Clusters per tile, set from the first synthesis (section 2.1)
 ``TRACKS``        32                       Wires per direction on each side of a cluster
 ``CLUSTER_BITS``  1,395                    Configuration bits per cluster (section 3.7)
 ``CFG_BITS``      ``N_CLUSTERS * 1395``    Configuration bits per tile
-``CHAIN_DEPTH``   ``ceil(CFG_BITS / 32)``  Frames per tile, 262 at six clusters
+``CHAIN_DEPTH``   ``ceil(CFG_BITS / 32)``  Frames per tile, 175 at four clusters
 ``SCAN_CHAINS``   8                        Scan chains per tile and at the top
 ================  =======================  ====================================================
+
+2.1 Cluster count
+-----------------
+
+The architects accept 4 to 7 clusters per tile, and plan 6. The first
+synthesis of the tile at six clusters gave 67,825 cells (8,480 registers),
+about 11,300 a cluster, against the plan's 35,000 a tile. The cost lies in
+the 71 full 64-input crossbar muxes of each cluster, about 62 cells each,
+since ASAP7 has no mux cells, and in one inverter behind each QN-only flop.
+Eight tiles must come nearest 310,000 cells less the top's own count, which
+gives ``N_CLUSTERS`` = 4 (about 45,000 cells a tile). The figure of 310,000
+is therefore exceeded by about 16%, and no unit is shrunk to meet it.
 
 3 Tile
 ======

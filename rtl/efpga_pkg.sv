@@ -6,7 +6,7 @@ package efpga_pkg;
 
   // Array size
   localparam int N_TILES      = 8;
-  localparam int N_CLUSTERS   = 6;
+  localparam int N_CLUSTERS   = 4;
   localparam int TRACKS       = 32;
 
   // Configuration storage

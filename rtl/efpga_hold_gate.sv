@@ -1,0 +1,17 @@
+// ==========================================================================
+// efpga_hold_gate.sv: fabric output held low until live
+// ==========================================================================
+
+module efpga_hold_gate (
+  input  logic data,
+  input  logic fabric_live,
+  output logic held
+);
+
+  AND2x2_ASAP7_75t_R u_cell (
+    .A (data),
+    .B (fabric_live),
+    .Y (held)
+  );
+
+endmodule

@@ -1,0 +1,69 @@
+// ==========================================================================
+// efpga_sbox.sv: cluster switch box
+// ==========================================================================
+
+module efpga_sbox
+  import efpga_pkg::*;
+(
+  input  logic                   cfg_clk,
+  input  logic [SBOX_BITS-1:0]   config_next,
+  output logic [SBOX_BITS-1:0]   config_bits,
+  input  logic [3:0][TRACKS-1:0] incoming,
+  input  logic [23:0]            cluster_outputs,
+  output logic [3:0][TRACKS-1:0] outgoing
+);
+
+  // ==========================================================================
+  // Selects
+  // ==========================================================================
+
+  logic [3:0][TRACKS-1:0][2:0] select;
+
+  always_ff @(posedge cfg_clk) begin
+    select <= config_next;
+  end
+
+  assign config_bits = select;
+
+  // ==========================================================================
+  // Outgoing wires
+  // ==========================================================================
+
+  for (genvar d = 0; d < 4; d++) begin : gen_side
+    for (genvar i = 0; i < TRACKS; i++) begin : gen_wire
+      logic [2:0] value;
+
+      // Both halves are kept as written, so that synthesis cannot move
+      // cluster terms onto the join's track pin, whose arc is disabled.
+      (* keep *) logic track_half;
+      (* keep *) logic cluster_half;
+
+      assign value = select[d][i];
+
+      always_comb begin
+        case (value)
+          3'd0:    track_half = incoming[(d + 1) % 4][i];
+          3'd1:    track_half = incoming[(d + 2) % 4][i];
+          3'd2:    track_half = incoming[(d + 3) % 4][i];
+          default: track_half = 1'b0;
+        endcase
+      end
+
+      always_comb begin
+        case (value)
+          3'd3:    cluster_half = cluster_outputs[i % 24];
+          3'd4:    cluster_half = cluster_outputs[(i + 8) % 24];
+          3'd5:    cluster_half = cluster_outputs[(i + 16) % 24];
+          default: cluster_half = 1'b0;
+        endcase
+      end
+
+      efpga_or_join u_sbox_join (
+        .track_half   (track_half),
+        .cluster_half (cluster_half),
+        .joined       (outgoing[d][i])
+      );
+    end
+  end
+
+endmodule

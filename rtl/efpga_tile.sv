@@ -1,0 +1,113 @@
+// ==========================================================================
+// efpga_tile.sv: logic-cluster tile with configuration chains
+// ==========================================================================
+
+module efpga_tile
+  import efpga_pkg::*;
+(
+  input  logic                           user_clk,
+  input  logic                           cfg_clk,
+  input  logic                           user_rst,
+  input  logic                           fabric_live,
+  input  logic [FRAME_BITS-1:0]          cfg_frame_in,
+  output logic [FRAME_BITS-1:0]          cfg_frame_out,
+  input  logic                           carry_in,
+  output logic                           carry_out,
+  input  logic [TRACKS-1:0]              s_in,
+  input  logic [TRACKS-1:0]              n_in,
+  output logic [TRACKS-1:0]              s_out,
+  output logic [TRACKS-1:0]              n_out,
+  input  logic [TRACKS*N_CLUSTERS-1:0]   w_in,
+  input  logic [TRACKS*N_CLUSTERS-1:0]   e_in,
+  output logic [TRACKS*N_CLUSTERS-1:0]   w_out,
+  output logic [TRACKS*N_CLUSTERS-1:0]   e_out,
+  input  logic                           scan_en,
+  input  logic                           test_mode,
+  input  logic [SCAN_CHAINS-1:0]         scan_in,
+  output logic [SCAN_CHAINS-1:0]         scan_out
+);
+
+  localparam int CHAIN_BITS = FRAME_BITS * CHAIN_DEPTH;
+
+  localparam int SOUTH = 0;
+  localparam int EAST  = 1;
+  localparam int NORTH = 2;
+  localparam int WEST  = 3;
+
+  // ==========================================================================
+  // Configuration chains
+  // ==========================================================================
+
+  // On a shift every tile bit b loads bit b + 32 and the last frame loads
+  // cfg_frame_in, so chain_next is the chain moved down by one frame.
+  logic [CHAIN_BITS-1:0] chain;
+  logic [CHAIN_BITS-1:0] chain_next;
+
+  assign chain_next    = {cfg_frame_in, chain[CHAIN_BITS-1:FRAME_BITS]};
+  assign cfg_frame_out = chain[FRAME_BITS-1:0];
+
+  if (CHAIN_BITS > CFG_BITS) begin : gen_padding
+    logic [CHAIN_BITS-1:CFG_BITS] padding;
+
+    always_ff @(posedge cfg_clk) begin
+      padding <= chain_next[CHAIN_BITS-1:CFG_BITS];
+    end
+
+    assign chain[CHAIN_BITS-1:CFG_BITS] = padding;
+  end
+
+  // ==========================================================================
+  // Cluster column
+  // ==========================================================================
+
+  logic [N_CLUSTERS-1:0][3:0][TRACKS-1:0] incoming;
+  logic [N_CLUSTERS-1:0][3:0][TRACKS-1:0] outgoing;
+  logic [N_CLUSTERS:0]                    carry;
+
+  assign carry[0]  = carry_in;
+  assign carry_out = carry[N_CLUSTERS];
+
+  for (genvar c = 0; c < N_CLUSTERS; c++) begin : gen_cluster
+    if (c == 0) begin : gen_south_edge
+      assign incoming[c][SOUTH] = s_in;
+    end else begin : gen_south_cluster
+      assign incoming[c][SOUTH] = outgoing[c-1][NORTH];
+    end
+
+    if (c == N_CLUSTERS - 1) begin : gen_north_edge
+      assign incoming[c][NORTH] = n_in;
+    end else begin : gen_north_cluster
+      assign incoming[c][NORTH] = outgoing[c+1][SOUTH];
+    end
+
+    assign incoming[c][EAST]          = e_in[TRACKS*c +: TRACKS];
+    assign incoming[c][WEST]          = w_in[TRACKS*c +: TRACKS];
+    assign e_out[TRACKS*c +: TRACKS]  = outgoing[c][EAST];
+    assign w_out[TRACKS*c +: TRACKS]  = outgoing[c][WEST];
+
+    efpga_cluster u_cluster (
+      .user_clk    (user_clk),
+      .cfg_clk     (cfg_clk),
+      .user_rst    (user_rst),
+      .fabric_live (fabric_live),
+      .test_mode   (test_mode),
+      .config_next (chain_next[CLUSTER_BITS*c +: CLUSTER_BITS]),
+      .config_bits (chain[CLUSTER_BITS*c +: CLUSTER_BITS]),
+      .carry_in    (carry[c]),
+      .carry_out   (carry[c+1]),
+      .incoming    (incoming[c]),
+      .outgoing    (outgoing[c])
+    );
+  end
+
+  assign s_out = outgoing[0][SOUTH];
+  assign n_out = outgoing[N_CLUSTERS-1][NORTH];
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched after synthesis, which rewires these outputs
+  assign scan_out = '0;
+
+endmodule
