@@ -60,9 +60,9 @@ which it is sampled high again.
 
 A transfer completes on the rising edge of ``cfg_clk`` at which ``reg_req``
 and ``reg_ack`` are both high. ``reg_we``, ``reg_addr`` and ``reg_wdata``
-are sampled on that edge. ``reg_ack`` is a registered level: it is low while
-``cfg_rst_n`` is sampled low, and high from the first edge at which
-``cfg_rst_n`` is sampled high. An access in the first cycle after the
+are sampled on that edge. ``reg_ack`` is low in every cycle in which ``cfg_rst_n`` is low, and high
+from the first edge at which ``cfg_rst_n`` is sampled high while the reset
+stays released. An access in the first cycle after the
 configuration reset ends therefore completes. One transfer can complete on
 every edge, so the port never stalls.
 
@@ -139,6 +139,11 @@ returns once ``STATUS.USER_ACTIVE`` reads 0.
 A write of ``TILE_ENABLE`` while user mode is active is stored and takes
 effect at the next entry.
 
+Software must wait until ``STATUS.MODE_BUSY`` reads 0 after each change of
+``CONTROL.USER`` before it changes ``CONTROL`` again or starts a load or a
+readback. A request withdrawn before its acknowledge has arrived can
+otherwise raise the acknowledge after configuration mode has resumed.
+
 4 Collisions
 ============
 
@@ -158,10 +163,10 @@ Case                                                   Outcome
 ``READBACK_START`` with a partial frame staged         The staged words are dropped and the word index
                                                        returns to tile 0
 ``CONTROL.USER`` = 1 written while a shift is pending  The shift completes first. No shift follows
+``READBACK_DATA`` reads outside configuration mode     The word index advances. No shift happens, and an
+                                                       active readback neither advances nor ends
 ``FRAME_DATA`` or ``READBACK_START`` in user mode or   No effect. ``STATUS.ERROR`` is set
 while ``STATUS.MODE_BUSY``
-``CONTROL.USER`` = 0 and 1 again before               The request follows the last write. Tiles start and
-``STATUS.USER_ACTIVE`` follows                         stop as the synchronized level changes
 =====================================================  =====================================================
 
 5 Resets

@@ -284,9 +284,9 @@ were loaded.
 A transfer completes on the rising edge of ``cfg_clk`` at which ``reg_req``
 and ``reg_ack`` are both high. ``reg_we`` selects a write. A read's
 ``reg_rdata`` is valid in the cycle in which the transfer completes, and is
-0 in every other cycle. ``reg_ack`` is high in every cycle after the first
-edge at which ``cfg_rst_n`` is sampled high, and low while the configuration
-reset is held. One transfer can complete in every cycle.
+0 in every other cycle. ``reg_ack`` is a register ANDed with the level of
+``cfg_rst_n``, so it is low in every cycle in which the reset is held, and
+high from the first edge at which the reset is sampled released. One transfer can complete in every cycle.
 
 The registers are listed in the following table, by word address.
 

@@ -1,0 +1,97 @@
+// ==========================================================================
+// efpga_clk_root.sv: tile clock gates, mode register, start-up reset
+// ==========================================================================
+
+module efpga_clk_root
+  import efpga_pkg::*;
+(
+  input  logic               user_clk,
+  input  logic               cfg_clk,
+  input  logic               user_rst_n,
+  input  logic               test_mode,
+
+  // Mode handshake
+  input  logic               user_request,
+  input  logic [N_TILES-1:0] tile_enable_request,
+  output logic               live,
+
+  // Configuration shift
+  input  logic               shift_enable,
+
+  // Tile clocks and controls
+  output logic [N_TILES-1:0] tile_user_clk,
+  output logic [N_TILES-1:0] tile_cfg_clk,
+  output logic               user_rst,
+  output logic               fabric_live,
+  output logic               output_clear
+);
+
+  // --------------------------------------------------------------------------
+  // Mode register
+  // --------------------------------------------------------------------------
+
+  logic               request;
+  logic [N_TILES-1:0] tile_enable;
+
+  efpga_sync u_sync_request (
+    .clock    (user_clk),
+    .data_in  (user_request),
+    .data_out (request)
+  );
+
+  // The tile enables cross unsynchronized. They were written together with
+  // the request and have been stable for at least one user cycle when the
+  // synchronized request loads them.
+  always_ff @(posedge user_clk) begin
+    if (!request) begin
+      live        <= 1'b0;
+      tile_enable <= '0;
+    end else if (!live) begin
+      live        <= 1'b1;
+      tile_enable <= tile_enable_request;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start-up reset
+  // --------------------------------------------------------------------------
+
+  logic live_previous;
+  logic start_reset;
+
+  always_ff @(posedge user_clk) begin
+    live_previous <= live;
+  end
+
+  // With live rising at edge T, the register is high after T and T+1, so the
+  // tiles load their initial values on their first two gated edges.
+  assign start_reset = ~live | ~live_previous | ~user_rst_n;
+
+  always_ff @(posedge user_clk) begin
+    user_rst <= start_reset;
+  end
+
+  assign output_clear = start_reset;
+  assign fabric_live  = live & user_rst_n & ~test_mode;
+
+  // --------------------------------------------------------------------------
+  // Tile clock gates
+  // --------------------------------------------------------------------------
+
+  for (genvar tile = 0; tile < N_TILES; tile++) begin : gen_tile
+    efpga_clock_gate u_user_gate (
+      .clock       (user_clk),
+      .enable      (tile_enable[tile]),
+      .test_enable (test_mode),
+      .gated_clock (tile_user_clk[tile])
+    );
+
+    efpga_clock_gate u_cfg_gate (
+      .clock       (cfg_clk),
+      .enable      (shift_enable),
+      .test_enable (test_mode),
+      .gated_clock (tile_cfg_clk[tile])
+    );
+  end
+
+endmodule
