@@ -1,0 +1,27 @@
+# ==========================================================================
+# tools.mk: commands and options of the flow's tools
+# ==========================================================================
+
+THREADS        ?= 4
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH           = gatesyn $(SYNTH_SCRIPT)
+
+# --------------------------------------------------------------------------
+# Place and route
+# --------------------------------------------------------------------------
+
+# One stage a session. The database of one version is read only by the
+# same tool, so each stage also writes DEF for the pictures and sign-off.
+PNR             = laypnr -threads $(THREADS) -no_splash -exit -log
+
+# --------------------------------------------------------------------------
+# Versions
+# --------------------------------------------------------------------------
+
+# Part of every stage's input hash, so a new tool reruns the flow
+TOOL_VERSIONS  := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null)
