@@ -1,0 +1,162 @@
+# ==========================================================================
+# Makefile: implementation flow of the tile and the top
+# ==========================================================================
+
+include tools/tools.mk
+
+SHELL               := /bin/bash
+.SHELLFLAGS         := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export THREADS
+export TOOL_VERSIONS
+export SIGNOFF_MODE ?= user
+
+TILE                := efpga_tile
+TOP                 := efpga_top
+TILE_DIR            := build/$(TILE)
+TOP_DIR             := build/$(TOP)
+
+TILE_SDC            ?= constraints/$(TILE).sdc
+TOP_SDC             ?= constraints/$(TOP).sdc
+
+rtl_files            = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL            := $(call rtl_files,designs/$(TILE).json)
+TOP_RTL             := $(call rtl_files,design.json)
+
+KIT_SCRIPTS         := flow/common.tcl flow/open.tcl
+HASH                 = flow/input_hash.sh
+
+CORNERS             := SS TT FF
+
+.PHONY: all flow place pictures clean-tile clean-top FORCE
+.PHONY: units-tile synth-tile floorplan-tile scan-tile pdn-tile place-tile abstract-tile check-tile
+.PHONY: synth-top floorplan-top pdn-top place-top check-top
+
+all: flow
+flow: place abstract-tile pictures check-tile check-top
+place: place-tile place-top
+
+# --------------------------------------------------------------------------
+# Stage template
+# --------------------------------------------------------------------------
+
+# $(call pnr_stage,LEVEL_DIR,LEVEL,STAGE,SCRIPT,SECTION,INPUT,SDC,EXTRA_INPUTS)
+# Each stage is one session of the router on the checkpoint of the stage
+# before it, and writes its own checkpoint as .odb and .def.
+define pnr_stage
+$(1)/.inputs/$(3): FORCE | $(6) $(8)
+	@$(HASH) $$@ flow/$(2).tcl "$(5)" $(4) $(KIT_SCRIPTS) $(7) $(6) $(8)
+
+$(1)/$(3).odb: $(1)/.inputs/$(3)
+	@mkdir -p $(1)/logs $(1)/reports
+	LEVEL=$(2) STAGE=$(3) INPUT=$(6) SDC=$(7) BUILD_DIR=$(1) \
+	  $(PNR) $(1)/logs/$(3).log $(4)
+endef
+
+# --------------------------------------------------------------------------
+# Tile
+# --------------------------------------------------------------------------
+
+$(TILE_DIR)/.inputs/1_synth: FORCE
+	@$(HASH) $@ flow/$(TILE).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(TILE_SDC) $(TILE_RTL)
+
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/.inputs/1_synth
+	@mkdir -p $(TILE_DIR)/logs
+	SIGNOFF_MODE=$(SIGNOFF_MODE) $(SYNTH) $(TILE) $(TILE_DIR)/synth $(TILE_SDC) $(TILE_RTL) \
+	  2>&1 | tee $(TILE_DIR)/logs/1_synth.log
+	cp $(TILE_DIR)/synth/synth.v $@
+	cp $@ $(TILE_DIR)/synth.v
+
+# Counts by unit, from a build that keeps every module; reports only
+units-tile:
+	@mkdir -p $(TILE_DIR)/logs
+	SYNTH_UNITS=1 $(SYNTH) $(TILE) $(TILE_DIR)/units $(TILE_SDC) $(TILE_RTL) > $(TILE_DIR)/logs/units.log 2>&1
+	grep -A3 "^=== " $(TILE_DIR)/units/reports/synth_units.rpt | grep -E "^===|cells$$"
+
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_1_floorplan,flow/floorplan.tcl,Floorplan,$(TILE_DIR)/1_synth.v,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_2_scan_swap,flow/scan_swap.tcl,Scan,$(TILE_DIR)/2_1_floorplan.odb,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_3_pdn,flow/pdn.tcl,Power grid,$(TILE_DIR)/2_2_scan_swap.odb,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_1_global_place,flow/global_place.tcl,Placement,$(TILE_DIR)/2_3_pdn.odb,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TILE_DIR)/3_1_global_place.odb,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_3_place,flow/place.tcl,Placement,$(TILE_DIR)/3_2_scan_stitch.odb,$(TILE_SDC),flow/report_timing.tcl))
+
+synth-tile:     $(TILE_DIR)/1_synth.v
+floorplan-tile: $(TILE_DIR)/2_1_floorplan.odb
+scan-tile:      $(TILE_DIR)/2_2_scan_swap.odb
+pdn-tile:       $(TILE_DIR)/2_3_pdn.odb
+place-tile:     $(TILE_DIR)/3_3_place.odb
+
+# Abstract and timing views, one corner a session
+TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib)
+
+$(TILE_DIR)/.inputs/abstract: FORCE | $(TILE_DIR)/3_3_place.odb
+	@$(HASH) $@ flow/$(TILE).tcl Abstract flow/abstract.tcl $(KIT_SCRIPTS) $(TILE_SDC) $(TILE_DIR)/3_3_place.odb
+
+$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/.inputs/abstract
+	LEVEL=$(TILE) STAGE=abstract_$* CORNER=$* TIMING_VIEW=1 INPUT=$(TILE_DIR)/3_3_place.odb SDC=$(TILE_SDC) BUILD_DIR=$(TILE_DIR) \
+	  $(PNR) $(TILE_DIR)/logs/4_abstract_$*.log flow/abstract.tcl
+
+$(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
+
+abstract-tile: $(TILE_VIEWS)
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+
+$(TOP_DIR)/.inputs/1_synth: FORCE | $(TILE_DIR)/$(TILE)_SS.lib
+	@$(HASH) $@ flow/$(TOP).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(TOP_SDC) $(TOP_RTL) $(TILE_DIR)/$(TILE)_SS.lib
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/.inputs/1_synth
+	@mkdir -p $(TOP_DIR)/logs
+	SIGNOFF_MODE=$(SIGNOFF_MODE) $(SYNTH) $(TOP) $(TOP_DIR)/synth $(TOP_SDC) $(TOP_RTL) \
+	  2>&1 | tee $(TOP_DIR)/logs/1_synth.log
+	cp $(TOP_DIR)/synth/synth.v $@
+	cp $@ $(TOP_DIR)/synth.v
+
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_1_floorplan,flow/floorplan.tcl,Floorplan,$(TOP_DIR)/1_synth.v,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_2_scan_swap,flow/scan_swap.tcl,Scan,$(TOP_DIR)/2_1_floorplan.odb,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_3_pdn,flow/pdn.tcl,Power grid,$(TOP_DIR)/2_2_scan_swap.odb,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_1_global_place,flow/global_place.tcl,Placement,$(TOP_DIR)/2_3_pdn.odb,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TOP_DIR)/3_1_global_place.odb,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_3_place,flow/place.tcl,Placement,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC),$(TILE_VIEWS) flow/report_timing.tcl))
+
+synth-top:     $(TOP_DIR)/1_synth.v
+floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
+pdn-top:       $(TOP_DIR)/2_3_pdn.odb
+place-top:     $(TOP_DIR)/3_3_place.odb
+
+# --------------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------------
+
+# Either level's check also takes another layout: make check-tile CHECK_INPUT_TILE=FILE.def
+CHECK_INPUT_TILE ?= $(TILE_DIR)/3_3_place.odb
+CHECK_INPUT_TOP  ?= $(TOP_DIR)/3_3_place.odb
+
+check-tile: $(TILE_DIR)/3_3_place.odb flow/check_floorplan.tcl
+	LEVEL=$(TILE) STAGE=check INPUT=$(CHECK_INPUT_TILE) SDC=$(TILE_SDC) BUILD_DIR=$(TILE_DIR) \
+	  $(PNR) $(TILE_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+check-top: $(TOP_DIR)/3_3_place.odb flow/check_floorplan.tcl
+	LEVEL=$(TOP) STAGE=check INPUT=$(CHECK_INPUT_TOP) SDC=$(TOP_SDC) BUILD_DIR=$(TOP_DIR) \
+	  $(PNR) $(TOP_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+pictures: $(TILE_DIR)/$(TILE).png $(TOP_DIR)/$(TOP).png
+
+$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/3_3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TILE) DEF=$(TILE_DIR)/3_3_place.def PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+
+$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/3_3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/3_3_place.def PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+clean-tile:
+	rm -rf $(TILE_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+FORCE:
