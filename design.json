@@ -21,24 +21,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "user_clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "user_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "cfg_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "user_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "cfg_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "user_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "efpga_tb",
-    "files": ["tb/efpga_tb.sv"],
+    "files": [
+      "tb/efpga_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=logic"]
+    "plusargs": [
+      "+test=logic",
+      "+test=carry",
+      "+test=memory",
+      "+test=readback",
+      "+test=resets",
+      "+test=modes",
+      "+test=regport",
+      "+test=workload",
+      "+test=idle"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/efpga_model.py",
-  "macros": [],
+  "macros": [
+    "efpga_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/efpga_top.tcl", "sdc": ["constraints/efpga_top.sdc"]},
-  "goal": {"figure": "bench_cfg_stall_cycles", "claimed": 0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/efpga_top.tcl",
+    "sdc": [
+      "constraints/efpga_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cfg_stall_cycles",
+    "claimed": 0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

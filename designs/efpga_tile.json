@@ -49,7 +49,15 @@
     "seconds": 40,
     "instance": "dut.u_tile_1",
     "plusargs": [
-      "+test=logic"
+      "+test=logic",
+      "+test=carry",
+      "+test=memory",
+      "+test=readback",
+      "+test=resets",
+      "+test=modes",
+      "+test=regport",
+      "+test=workload",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",
