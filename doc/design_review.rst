@@ -184,3 +184,24 @@ plan, and each fix is part of the block specification.
        high after the edge.
      - Entry into user mode after a run that left flops at 1
        (``test=modes``).
+   * - SR-6
+     - A partial configuration during a load or readback closes rings of
+       switch boxes, which hold circulating pulses while the fabric is held
+       (seen as a simulation that never settles).
+     - Serious
+     - Every outgoing west and east wire of a tile passes an edge gate with
+       ``fabric_live``. Every ring crosses such an edge.
+     - Loads and readbacks from random start states in every bench run.
+   * - SR-7
+     - ``fabric_live`` taken from the ``user_rst_n`` port's level, which
+       arrives at 45% of the period, reached the tiles' memory write gates
+       and data selects through the top with 332 ps of negative slack at
+       the first placement.
+     - Serious
+     - ``fabric_live`` is built from the live flag and a registered copy of
+       ``user_rst_n``. The memory bits select their data by ``user_rst``.
+       The fabric is now held from the first user clock edge with the reset
+       sampled low, not from time zero, and a user reset releases the flops
+       one edge later.
+     - Placement timing of the top; ``test=resets``; the release assertion
+       in the clock root.

@@ -206,7 +206,9 @@ hold: the mode is RAM64 or SRL32, WE is high, ``fabric_live`` is high, the
 tile's ``user_rst`` is low, ``test_mode`` is low and the cluster is enabled.
 The memory slice's bits are then clocked by the OR of the tile's
 configuration clock and a gated copy of the cluster's user clock. Only one of
-the two runs in any mode.
+the two runs in any mode. The bits take the chain's data while the tile's
+``user_rst`` is high, which covers every configuration shift, and the
+write or shift data otherwise.
 
 3.7 Configuration bits
 ----------------------
@@ -251,6 +253,13 @@ Each combinational output of a slice passes an AND gate with
 ``carry_out`` and the paths from the LUTs to the slice's own flops do not
 pass one. The gates are kit cells behind a wrapper, so their names are
 stable.
+
+Every outgoing west and east wire of the tile passes a second AND gate with
+``fabric_live`` (edge gates). A tile is one column of clusters, and a switch
+box never returns a wire to the side it came from, so every ring of switch
+boxes crosses a tile's west or east edge. While the fabric is held, no ring
+that a partial configuration forms can carry a pulse. A bitstream for user
+mode must contain no ring.
 
 3.9 Clocks in the tile
 ----------------------
@@ -372,16 +381,21 @@ synchronizer as the user-mode acknowledge, read as ``STATUS.USER_ACTIVE``.
 The controller opens no configuration clock gate while the acknowledge is 1,
 so a shift never overlaps a running tile user clock.
 
-The tile's ``user_rst`` is one user-domain register for all tiles. It is high
-while the live flag is low, while ``user_rst_n`` is low, and for the first
-two gated edges after the live flag rises. With edge T the one at which the
-live flag rises, the tiles' flops load their initial values on edges T+1 and
-T+2 and run from T+3.
+The user domain registers ``user_rst_n`` once (the released flag). The
+tile's ``user_rst`` is one user-domain register for all tiles. It is high
+while the live flag is low (from the edge at which the flag falls), from the
+first edge at which ``user_rst_n`` is sampled low until one edge after it is
+sampled high again, and for the first two gated edges after the live flag
+rises. With edge T the one at which the live flag rises, the tiles' flops
+load their initial values on edges T+1 and T+2 and run from T+3.
 
-``fabric_live`` is the AND of the live flag, the level of the ``user_rst_n``
-port and the inverse of ``test_mode``. It is low from time zero while the
-user reset is held, and low whenever test data stands in the configuration
-bits.
+``fabric_live`` is the AND of the live flag, the released flag and the
+inverse of ``test_mode``. It is built from registers only, so no port
+reaches the hold gates or the memory write gates within a cycle. It is low
+from the first user clock edge while the user reset is held, and low
+whenever test data stands in the configuration bits. It rises only while
+``user_rst`` is high, which an assertion checks, so the slice flops load
+their initial values on the edge at which it is first seen high.
 
 5.5 I/O blocks
 --------------
@@ -419,10 +433,12 @@ Reset            Minimum length                       Effect alone
                                                       ``reg_ack`` is low. In user mode the request falls, so
                                                       user mode ends through the ordinary handshake.
                                                       Configuration bits are kept
-``user_rst_n``   2 ``user_clk`` cycles                Holds the fabric at once, clears the I/O registers and
-                                                      loads every slice flop's initial value from the next
-                                                      edge. Memory bits are not written. The mode and the
-                                                      configuration bits are kept
+``user_rst_n``   2 ``user_clk`` cycles                With the port first sampled low at edge k, the I/O
+                                                      registers load 0 from edge k, and the fabric is held
+                                                      and every slice flop loads its initial value from
+                                                      edge k+1, with no memory write. With the port first
+                                                      sampled high again at edge m, the flops run from edge
+                                                      m+2. The mode and the configuration bits are kept
 ===============  ===================================  ==========================================================
 
 The configuration reset's length covers the request's synchronizer, the

@@ -639,18 +639,21 @@ class UserDomain:
 
         inreg = bits(inputs[0]) if resets[0] else [0] * 128
         user_rst = 1
+        released = resets[0]
         outputs = [0, 0]
         self.last_memory_change = -1
         for entry in range(1, count - 1):
             level = resets[entry]
-            out, data, writes = self.step(flops, memory, inreg, level)
+            # fabric_live is the registered port level (specification 5.4)
+            live = released
+            out, data, writes = self.step(flops, memory, inreg, live)
             if user_rst:
                 for index in self.flop_order:
                     flops[index] = self.init_values[index]
             else:
                 for index, value in zip(self.flop_order, data):
                     flops[index] = value
-                if level:
+                if live:
                     for (we, address, values), mode, slot in zip(writes, memory_modes, memory_slots):
                         if not we:
                             continue
@@ -664,7 +667,8 @@ class UserDomain:
                                 self.last_memory_change = entry + 1
                             memory[4 * slot + lut] = table
             inreg = bits(inputs[entry]) if level else [0] * 128
-            user_rst = 0 if level else 1
+            user_rst = 0 if (level and released) else 1
+            released = level
             if user_rst:
                 outputs.append(0)
             else:

@@ -57,22 +57,33 @@ module efpga_clk_root
   // --------------------------------------------------------------------------
 
   logic live_previous;
+  logic reset_released;
   logic start_reset;
 
   always_ff @(posedge user_clk) begin
-    live_previous <= live;
+    live_previous  <= live;
+    reset_released <= user_rst_n;
   end
 
   // With live rising at edge T, the register is high after T and T+1, so the
-  // tiles load their initial values on their first two gated edges.
-  assign start_reset = ~live | ~live_previous | ~user_rst_n;
+  // tiles load their initial values on their first two gated edges. The
+  // request term raises it on the edge at which live falls, so the output
+  // registers never load on the last edge of user mode. After a user reset
+  // it stays high for one edge more than the port, while fabric_live rises.
+  assign start_reset = ~request | ~live | ~live_previous | ~user_rst_n | ~reset_released;
 
   always_ff @(posedge user_clk) begin
     user_rst <= start_reset;
   end
 
+  // Built from registers only, so that no port reaches the tiles' hold gates
+  // and memory write gates within the cycle
   assign output_clear = start_reset;
-  assign fabric_live  = live & user_rst_n & ~test_mode;
+  assign fabric_live  = live & reset_released & ~test_mode;
+
+  // The timing of fabric_live's release is not checked, so it must rise
+  // while the tiles' user_rst still holds the slice flops
+  release_under_reset : assert property (@(posedge user_clk) $rose(fabric_live) |-> user_rst);
 
   // --------------------------------------------------------------------------
   // Tile clock gates

@@ -87,9 +87,10 @@ module efpga_slice
       assign user_next[k] = ram_mode ? ram_next[k] : (srl_mode ? srl_next[k] : truth_table[k]);
     end
 
-    // The table clock only runs for a user write in user mode, and only on
-    // cfg_clk otherwise, so fabric_live alone picks the data.
-    assign table_next = fabric_live ? user_next : config_next[TABLE_BITS-1:0];
+    // The table clock runs on cfg_clk only while user_rst is high, and for a
+    // user write only while it is low, so user_rst alone picks the data.
+    // fabric_live would also do, but it comes from a port late in the cycle.
+    assign table_next = user_rst ? config_next[TABLE_BITS-1:0] : user_next;
   end else begin : gen_table
     assign srl_mode   = 1'b0;
     assign table_next = config_next[TABLE_BITS-1:0];

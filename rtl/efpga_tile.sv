@@ -80,10 +80,25 @@ module efpga_tile
       assign incoming[c][NORTH] = outgoing[c+1][SOUTH];
     end
 
-    assign incoming[c][EAST]          = e_in[TRACKS*c +: TRACKS];
-    assign incoming[c][WEST]          = w_in[TRACKS*c +: TRACKS];
-    assign e_out[TRACKS*c +: TRACKS]  = outgoing[c][EAST];
-    assign w_out[TRACKS*c +: TRACKS]  = outgoing[c][WEST];
+    assign incoming[c][EAST] = e_in[TRACKS*c +: TRACKS];
+    assign incoming[c][WEST] = w_in[TRACKS*c +: TRACKS];
+
+    // Every ring of switch boxes crosses a tile's east or west edge, since
+    // a tile is one column. Holding these wires while the fabric is held
+    // stops a ring formed by a partial configuration from carrying a pulse.
+    for (genvar i = 0; i < TRACKS; i++) begin : gen_edge
+      efpga_hold_gate u_east_gate (
+        .data        (outgoing[c][EAST][i]),
+        .fabric_live (fabric_live),
+        .held        (e_out[TRACKS*c + i])
+      );
+
+      efpga_hold_gate u_west_gate (
+        .data        (outgoing[c][WEST][i]),
+        .fabric_live (fabric_live),
+        .held        (w_out[TRACKS*c + i])
+      );
+    end
 
     efpga_cluster u_cluster (
       .user_clk    (user_clk),
