@@ -77,8 +77,8 @@ module efpga_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
