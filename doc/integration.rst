@@ -1,0 +1,77 @@
+.. ==========================================================================
+.. integration.rst: notes for placing the array in the SoC
+.. ==========================================================================
+
+================================
+Busanport-EFPGA integration notes
+================================
+
+1 Block
+=======
+
+The array is delivered as one hard block, ``efpga_top``, with the eight
+tiles inside it. The SoC places it as a macro in orientation R0 and connects
+its ports as the interface specification lists them. Every user, register
+and test port lies on the block's south edge: the user ports of tile ``t``
+under that tile, and the register port, clocks and test ports near the
+middle.
+
+2 Clocks and resets
+===================
+
+``user_clk`` runs at up to 1.05 GHz and ``cfg_clk`` at up to 250 MHz. They
+are asynchronous, and either may be stopped while the other runs, except as
+the following rules require.
+
+* ``user_clk`` must run while ``cfg_rst_n`` is held, so that the
+  configuration reset can end user mode.
+* At power-up both resets are held together for at least eight
+  ``cfg_clk`` cycles with both clocks running.
+* ``user_rst_n`` is held for at least two ``user_clk`` cycles.
+
+Both resets are synchronous: the SoC drives them from registers on their own
+clocks, with the input delays that the port budgets allow (45% of the user
+period, 40% of the configuration period).
+
+3 Configuration sequence
+========================
+
+Software configures the array through the register port, as follows:
+
+1. Wait until ``STATUS.USER_ACTIVE`` and ``STATUS.MODE_BUSY`` read 0.
+2. Write the ``8 * CHAIN_DEPTH`` words of the bitstream to ``FRAME_DATA``,
+   one in every cycle if the interconnect allows.
+3. Optionally write ``READBACK_START`` and read the same number of words from
+   ``READBACK_DATA`` to compare with the bitstream.
+4. Write ``CONTROL`` with ``USER`` = 1 and the wanted ``TILE_ENABLE``, and
+   wait until ``STATUS.USER_ACTIVE`` reads 1 and ``STATUS.MODE_BUSY`` 0.
+
+To reconfigure, write ``CONTROL.USER`` = 0, wait until both status bits read
+0, and repeat from step 2. A bitstream for user mode must contain no ring of
+switch boxes and no combinational loop. The project's assembler refuses
+both.
+
+4 Timing at the ports
+=====================
+
+The block's Liberty views give the port timing at the slow, typical and
+fast corners. The user ports are registered in the block, so the SoC's
+interconnect stage next to the array must meet the 45% budget on each side.
+The register port's ``reg_rdata`` and ``reg_ack`` are driven combinationally
+from ``reg_addr`` and ``cfg_rst_n``.
+
+5 Power
+=======
+
+The block's grid reaches M9, with straps aligned to the package's 50 um
+bump array of alternating VDD and VSS. M8 and M9 carry power only, and the
+SoC must not route signals over the block on those layers.
+
+6 Test
+======
+
+The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 0 to 5 are clocked by ``cfg_clk`` and chains 6 and 7 by
+``user_clk``. ``scan_en`` and ``test_mode`` are held low in functional use.
+While ``test_mode`` is high the fabric is held, so shifted data can never
+start the fabric.
