@@ -22,7 +22,7 @@
     },
     {
       "port": "cfg_clk",
-      "period_ns": 4.0,
+      "period_ns": 32.0,
       "target_ns": 4.0
     }
   ],

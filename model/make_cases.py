@@ -1262,16 +1262,21 @@ def case_workload():
     script.finish()
 
 
+# The idle session outlasts the load, so that the tiles' user_rst is low for
+# most of one run
+IDLE_CYCLES = 6600
+
+
 def case_idle():
     script = Script("idle", watchdog_us=40)
     array = virus_array()
-    inputs = virus_inputs(VIRUS_CYCLES)
+    inputs = virus_inputs(IDLE_CYCLES)
     tune_virus(array, inputs)
 
     script.power_up()
     script.note("idle: virus bitstream loaded, user mode with TILE_ENABLE 0")
     script.load_array(array)
-    script.start(0x00, [0] * VIRUS_CYCLES, settle_after=40)
+    script.start(0x00, [0] * IDLE_CYCLES, settle_after=40)
     # flops of stopped tiles keep their power-up state, which no model knows
     for index in range(script.session_base, len(script.vectors)):
         flags, inputs, outputs, mask = script.vectors[index]
@@ -1279,9 +1284,9 @@ def case_idle():
     script.wait(20)
     script.figure(FIGURE_IDLE_START)
     script.read(model.ADDRESS_STATUS, 0x1 | (CHAIN_DEPTH << 16))
-    script.wait(VIRUS_CYCLES - 30)
+    script.wait(IDLE_CYCLES - 30)
     script.figure(FIGURE_IDLE_END)
-    script.wait(VIRUS_CYCLES - 1)
+    script.wait(IDLE_CYCLES - 1)
     script.stop()
     script.finish()
 
