@@ -2,7 +2,9 @@
 # tools.mk: commands and options of the flow's tools
 # ==========================================================================
 
-THREADS        ?= 4
+# Eight threads for a run alone, as in CI. Give THREADS=4 to a run that
+# shares the machine with others.
+THREADS        ?= 8
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -18,6 +20,7 @@ SYNTH           = gatesyn $(SYNTH_SCRIPT)
 # One stage a session. The database of one version is read only by the
 # same tool, so each stage also writes DEF for the pictures and sign-off.
 PNR             = laypnr -threads $(THREADS) -no_splash -exit -log
+export PNR_HOOKS := tools/laypnr_hooks.tcl
 
 # --------------------------------------------------------------------------
 # Versions
