@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include tools/tools.mk
+include tools/equivalence.mk
 
 SHELL               := /bin/bash
 .SHELLFLAGS         := -o pipefail -c
@@ -12,10 +13,12 @@ export THREADS
 export TOOL_VERSIONS
 export SIGNOFF_MODE ?= user
 
+export BUILD_ROOT   ?= build
+
 TILE                := efpga_tile
 TOP                 := efpga_top
-TILE_DIR            := build/$(TILE)
-TOP_DIR             := build/$(TOP)
+TILE_DIR            := $(BUILD_ROOT)/$(TILE)
+TOP_DIR             := $(BUILD_ROOT)/$(TOP)
 
 TILE_SDC            ?= constraints/$(TILE).sdc
 TOP_SDC             ?= constraints/$(TOP).sdc
@@ -24,18 +27,20 @@ rtl_files            = $(shell python3 -c 'import json, sys; print(" ".join(json
 TILE_RTL            := $(call rtl_files,designs/$(TILE).json)
 TOP_RTL             := $(call rtl_files,design.json)
 
-KIT_SCRIPTS         := flow/common.tcl flow/open.tcl
+KIT_SCRIPTS         := flow/common.tcl flow/open.tcl $(PNR_HOOKS)
 HASH                 = flow/input_hash.sh
 
 CORNERS             := SS TT FF
 
-.PHONY: all flow place pictures clean-tile clean-top FORCE
-.PHONY: units-tile synth-tile floorplan-tile scan-tile pdn-tile place-tile abstract-tile check-tile
-.PHONY: synth-top floorplan-top pdn-top place-top check-top
+.PHONY: all flow place route pictures clean-tile clean-top FORCE
+.PHONY: units-tile synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile final-tile abstract-tile check-tile
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top check-top
+.PHONY: flow-check flow-check-tile flow-check-top
 
 all: flow
-flow: place abstract-tile pictures check-tile check-top
+flow: final-tile final-top abstract-tile pictures check-tile check-top
 place: place-tile place-top
+route: route-tile route-top
 
 # --------------------------------------------------------------------------
 # Stage template
@@ -51,8 +56,24 @@ $(1)/.inputs/$(3): FORCE | $(6) $(8)
 $(1)/$(3).odb: $(1)/.inputs/$(3)
 	@mkdir -p $(1)/logs $(1)/reports
 	LEVEL=$(2) STAGE=$(3) INPUT=$(6) SDC=$(7) BUILD_DIR=$(1) \
-	  $(PNR) $(1)/logs/$(3).log $(4)
+	  $(call timed,$(1)/logs/$(3)) $(PNR) $(1)/logs/$(3).log $(4)
 endef
+
+# $(call gds_stage,LEVEL_DIR,LEVEL,BLOCK_GDS)
+# The GDS is merged from the fill stage's DEF and the cells' own layouts.
+define gds_stage
+$(1)/final.gds: $(1)/6_1_fill.odb flow/stream.tcl flow/gds.py $(3)
+	$(call timed,$(1)/logs/6_2_gds) env LEVEL=$(2) BUILD_DIR=$(1) \
+	  tclsh flow/stream.tcl > $(1)/logs/6_2_gds.log 2>&1
+endef
+
+# Wall time and peak memory of a stage, beside its log
+timed = /usr/bin/time -f "wall %e s peak %M kB" -o $(1).time
+
+# The last checkpoint that a level reached
+last_stage = $(basename $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb))))
+
+ROUTE_SCRIPTS := flow/report_timing.tcl flow/report_clocks.tcl flow/fence_strip.tcl
 
 # --------------------------------------------------------------------------
 # Tile
@@ -63,7 +84,7 @@ $(TILE_DIR)/.inputs/1_synth: FORCE
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/.inputs/1_synth
 	@mkdir -p $(TILE_DIR)/logs
-	SIGNOFF_MODE=$(SIGNOFF_MODE) $(SYNTH) $(TILE) $(TILE_DIR)/synth $(TILE_SDC) $(TILE_RTL) \
+	SIGNOFF_MODE=$(SIGNOFF_MODE) $(call timed,$(TILE_DIR)/logs/1_synth) $(SYNTH) $(TILE) $(TILE_DIR)/synth $(TILE_SDC) $(TILE_RTL) \
 	  2>&1 | tee $(TILE_DIR)/logs/1_synth.log
 	cp $(TILE_DIR)/synth/synth.v $@
 	cp $@ $(TILE_DIR)/synth.v
@@ -79,23 +100,31 @@ $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_2_scan_swap,flow/scan_swap.tcl,Sca
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_3_pdn,flow/pdn.tcl,Power grid,$(TILE_DIR)/2_2_scan_swap.odb,$(TILE_SDC)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_1_global_place,flow/global_place.tcl,Placement,$(TILE_DIR)/2_3_pdn.odb,$(TILE_SDC)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TILE_DIR)/3_1_global_place.odb,$(TILE_SDC)))
-$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_3_place,flow/place.tcl,Placement,$(TILE_DIR)/3_2_scan_stitch.odb,$(TILE_SDC),flow/report_timing.tcl))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_3_place,flow/place.tcl,Placement,$(TILE_DIR)/3_2_scan_stitch.odb,$(TILE_SDC),flow/report_timing.tcl flow/fence_strip.tcl))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),4_1_cts,flow/cts.tcl,Clock tree,$(TILE_DIR)/3_3_place.odb,$(TILE_SDC),$(ROUTE_SCRIPTS)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),5_1_global_route,flow/global_route.tcl,Routing,$(TILE_DIR)/4_1_cts.odb,$(TILE_SDC),$(ROUTE_SCRIPTS)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),5_2_detailed_route,flow/detailed_route.tcl,Routing,$(TILE_DIR)/5_1_global_route.odb,$(TILE_SDC)))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),6_1_fill,flow/fill.tcl,Routing,$(TILE_DIR)/5_2_detailed_route.odb,$(TILE_SDC),$(ROUTE_SCRIPTS)))
+$(eval $(call gds_stage,$(TILE_DIR),$(TILE)))
 
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_1_floorplan.odb
 scan-tile:      $(TILE_DIR)/2_2_scan_swap.odb
 pdn-tile:       $(TILE_DIR)/2_3_pdn.odb
 place-tile:     $(TILE_DIR)/3_3_place.odb
+cts-tile:       $(TILE_DIR)/4_1_cts.odb
+route-tile:     $(TILE_DIR)/5_2_detailed_route.odb
+final-tile:     $(TILE_DIR)/final.gds
 
-# Abstract and timing views, one corner a session
+# Abstract and timing views of the routed tile, one corner a session
 TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib)
 
-$(TILE_DIR)/.inputs/abstract: FORCE | $(TILE_DIR)/3_3_place.odb
-	@$(HASH) $@ flow/$(TILE).tcl Abstract flow/abstract.tcl $(KIT_SCRIPTS) $(TILE_SDC) $(TILE_DIR)/3_3_place.odb
+$(TILE_DIR)/.inputs/abstract: FORCE | $(TILE_DIR)/6_1_fill.odb
+	@$(HASH) $@ flow/$(TILE).tcl Abstract flow/abstract.tcl flow/report_clocks.tcl $(KIT_SCRIPTS) $(TILE_SDC) $(TILE_DIR)/6_1_fill.odb
 
 $(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/.inputs/abstract
-	LEVEL=$(TILE) STAGE=abstract_$* CORNER=$* TIMING_VIEW=1 INPUT=$(TILE_DIR)/3_3_place.odb SDC=$(TILE_SDC) BUILD_DIR=$(TILE_DIR) \
-	  $(PNR) $(TILE_DIR)/logs/4_abstract_$*.log flow/abstract.tcl
+	LEVEL=$(TILE) STAGE=abstract_$* CORNER=$* TIMING_VIEW=1 CLOCK_TREE_BUILT=1 INPUT=$(TILE_DIR)/6_1_fill.odb SDC=$(TILE_SDC) BUILD_DIR=$(TILE_DIR) \
+	  $(call timed,$(TILE_DIR)/logs/7_abstract_$*) $(PNR) $(TILE_DIR)/logs/7_abstract_$*.log flow/abstract.tcl
 
 $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
 
@@ -110,7 +139,7 @@ $(TOP_DIR)/.inputs/1_synth: FORCE | $(TILE_DIR)/$(TILE)_SS.lib
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/.inputs/1_synth
 	@mkdir -p $(TOP_DIR)/logs
-	SIGNOFF_MODE=$(SIGNOFF_MODE) $(SYNTH) $(TOP) $(TOP_DIR)/synth $(TOP_SDC) $(TOP_RTL) \
+	SIGNOFF_MODE=$(SIGNOFF_MODE) $(call timed,$(TOP_DIR)/logs/1_synth) $(SYNTH) $(TOP) $(TOP_DIR)/synth $(TOP_SDC) $(TOP_RTL) \
 	  2>&1 | tee $(TOP_DIR)/logs/1_synth.log
 	cp $(TOP_DIR)/synth/synth.v $@
 	cp $@ $(TOP_DIR)/synth.v
@@ -120,12 +149,20 @@ $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_2_scan_swap,flow/scan_swap.tcl,Scan,
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_3_pdn,flow/pdn.tcl,Power grid,$(TOP_DIR)/2_2_scan_swap.odb,$(TOP_SDC),$(TILE_VIEWS)))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_1_global_place,flow/global_place.tcl,Placement,$(TOP_DIR)/2_3_pdn.odb,$(TOP_SDC),$(TILE_VIEWS)))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TOP_DIR)/3_1_global_place.odb,$(TOP_SDC),$(TILE_VIEWS)))
-$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_3_place,flow/place.tcl,Placement,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC),$(TILE_VIEWS) flow/report_timing.tcl))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_3_place,flow/place.tcl,Placement,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC),$(TILE_VIEWS) flow/report_timing.tcl flow/fence_strip.tcl))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),4_1_cts,flow/cts.tcl,Clock tree,$(TOP_DIR)/3_3_place.odb,$(TOP_SDC),$(TILE_VIEWS) $(ROUTE_SCRIPTS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),5_1_global_route,flow/global_route.tcl,Routing,$(TOP_DIR)/4_1_cts.odb,$(TOP_SDC),$(TILE_VIEWS) $(ROUTE_SCRIPTS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),5_2_detailed_route,flow/detailed_route.tcl,Routing,$(TOP_DIR)/5_1_global_route.odb,$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),6_1_fill,flow/fill.tcl,Routing,$(TOP_DIR)/5_2_detailed_route.odb,$(TOP_SDC),$(TILE_VIEWS) $(ROUTE_SCRIPTS)))
+$(eval $(call gds_stage,$(TOP_DIR),$(TOP),$(TILE_DIR)/final.gds))
 
 synth-top:     $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
 pdn-top:       $(TOP_DIR)/2_3_pdn.odb
 place-top:     $(TOP_DIR)/3_3_place.odb
+cts-top:       $(TOP_DIR)/4_1_cts.odb
+route-top:     $(TOP_DIR)/5_2_detailed_route.odb
+final-top:     $(TOP_DIR)/final.gds
 
 # --------------------------------------------------------------------------
 # Checks and pictures
@@ -143,14 +180,48 @@ check-top: $(TOP_DIR)/3_3_place.odb flow/check_floorplan.tcl
 	LEVEL=$(TOP) STAGE=check INPUT=$(CHECK_INPUT_TOP) SDC=$(TOP_SDC) BUILD_DIR=$(TOP_DIR) \
 	  $(PNR) $(TOP_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
+# Flow check on the last stage that each level reached. Either level also
+# takes another layout or constraints: make flow-check-tile FLOW_CHECK_INPUT_TILE=FILE.odb
+PENDING               ?= signoff/pending
+FLOW_CHECK_INPUT_TILE ?= $(call last_stage,$(TILE_DIR)).odb
+FLOW_CHECK_INPUT_TOP  ?= $(call last_stage,$(TOP_DIR)).odb
+FLOW_CHECK_SDC_TILE   ?= $(TILE_SDC)
+FLOW_CHECK_SDC_TOP    ?= $(TOP_SDC)
+
+# The flow runs the main mode, and the check reads the others too
+CHECK_MODES           := config shift
+
+flow-check: flow-check-tile flow-check-top
+
+# $(call flow_check,LEVEL_DIR,LEVEL,INPUT,SDC)
+# A session for each further mode lists its untimed endpoints, and the
+# main mode's session runs every check. All run before the verdict.
+define flow_check
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  LEVEL=$(2) STAGE=flow_check CLOCK_TREE_BUILT=1 SIGNOFF_MODE=$$mode FLOW_CHECK_MODE_ONLY=1 PENDING=$(PENDING) \
+	    INPUT=$(3) SDC=$(4) BUILD_DIR=$(1) $(PNR) $(1)/logs/flow_check_$$mode.log flow/check_flow.tcl || status=1; \
+	done; \
+	LEVEL=$(2) STAGE=flow_check CLOCK_TREE_BUILT=1 PENDING=$(PENDING) FLOW_CHECK_MODES="$(CHECK_MODES)" \
+	  INPUT=$(3) FLOW_STAGE=$(notdir $(basename $(3))) SDC=$(4) BUILD_DIR=$(1) \
+	  $(PNR) $(1)/logs/flow_check.log flow/check_flow.tcl || status=1; \
+	exit $$status
+endef
+
+flow-check-tile: $(TILE_DIR)/final.gds
+	$(call flow_check,$(TILE_DIR),$(TILE),$(FLOW_CHECK_INPUT_TILE),$(FLOW_CHECK_SDC_TILE))
+
+flow-check-top: $(TOP_DIR)/final.gds
+	$(call flow_check,$(TOP_DIR),$(TOP),$(FLOW_CHECK_INPUT_TOP),$(FLOW_CHECK_SDC_TOP))
+
 pictures: $(TILE_DIR)/$(TILE).png $(TOP_DIR)/$(TOP).png
 
-$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/3_3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TILE) DEF=$(TILE_DIR)/3_3_place.def PICTURE=$@ \
+$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_1_fill.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TILE) DEF=$(TILE_DIR)/final.def PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 
-$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/3_3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/3_3_place.def PICTURE=$@ \
+$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 clean-tile:

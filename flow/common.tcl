@@ -62,4 +62,26 @@ set scan_swap_master  {SDFHx%s_ASAP7_75t_%s}
 # --------------------------------------------------------------------------
 
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# Corners that repair and the reports time once the tree is built
+set repair_corners {SS FF}
+
+# --------------------------------------------------------------------------
+# Layout views
+# --------------------------------------------------------------------------
+
+set klayout_tech  $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt $vt_all {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_$vt_lef_tag($vt)_220121a.gds
+}
+
+# Fillers of every flavour, since a gap takes the implant of its row
+set fill_cells {}
+foreach vt $vt_all {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt_lef_tag($vt)
+  }
+}

@@ -11,6 +11,7 @@ close $package
 
 set tracks           32
 set macro_lefs       {}
+set macro_gds        {}
 array set macro_libs {SS {} TT {} FF {}}
 
 # --------------------------------------------------------------------------
@@ -103,6 +104,29 @@ set timing_classes {
   {Output ports}    {}                                      {}                                    {all_outputs}
   {Configuration}   {get_clocks cfg_clk}                    {}                                    {get_clocks cfg_clk}
 }
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Skew inside a tile is 30 ps of the array's 120 ps. Sink slew is held to
+# the typical corner's limit at the slow corner, where it is larger.
+set clock_max_skew   30
+set clock_max_slew   60
+set clock_wire_layer M5
+set port_skew_max    47.6
+
+# Flat timing reads hold inside a block up to 6 ps worse than alone
+set setup_margin     0
+set hold_margin      6
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Signals stay on M2 to M6 (signal_layers), clocks on M4 to M6
+set routing_adjustment  0.20
+set route_repair_design 1
 
 # --------------------------------------------------------------------------
 # Checks

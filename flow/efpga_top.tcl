@@ -3,8 +3,13 @@
 # ==========================================================================
 
 set design           efpga_top
-set tile_dir         build/efpga_tile
+set build_root       build
+if {[info exists ::env(BUILD_ROOT)]} {
+  set build_root $::env(BUILD_ROOT)
+}
+set tile_dir         $build_root/efpga_tile
 set macro_lefs       [list $tile_dir/efpga_tile.lef]
+set macro_gds        [list $tile_dir/final.gds]
 foreach corner {SS TT FF} {
   set macro_libs($corner) [list $tile_dir/efpga_tile_$corner.lib]
 }
@@ -27,9 +32,22 @@ set macro_step_x      0.432
 set macro_step_y      8.64
 set channel_min       4.0
 set channel_max       10.0
+
+# A column channel carries the tiles' east and west tracks and the upper
+# row's nets from the strip. Global routing overflowed there at 4.2 um
+# (434 nets against 372 tracks beside u_tile_1) and, at the tiles'
+# corners, still at 6.3 um.
+set channel_min_x     8.0
+
+# The strip's nets for the tiles fan out sideways under row 0, where a
+# 5.4 um gap overflowed at the mouth of the middle channel
+set strip_channel_min 8.0
 set array_margin      4.32
 set core_margin       1.08
-set macro_halo        0.54
+
+# With 0.54 um the router left shorts on M3 and M5 beside the tiles'
+# south corners, where cells crowd the pins of the channel's wires
+set macro_halo        1.08
 set strip_utilization 0.45
 set strip_height_min  10.8
 set signal_layers     M2-M7
@@ -83,6 +101,32 @@ set timing_classes {
   {Frames}          {}                                      {}                                    {get_pins u_tile_*/cfg_frame_in*}
   {Configuration}   {get_clocks cfg_clk}                    {}                                    {get_clocks cfg_clk}
 }
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The tiles' clock pins are sinks whose insertion delay their views give.
+# Between tiles the skew after that delay is at most 40 ps.
+set clock_max_skew   40
+set clock_max_slew   60
+set clock_wire_layer M5
+set port_skew_max    47.6
+set setup_margin     0
+set hold_margin      0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Signals on M2 to M7 (signal_layers), M8 and M9 hold only the grid
+set routing_adjustment 0.10
+
+# Slew and load repair on global routes buffers nets that pass over the
+# tiles against coupling, which no limit asks for. It added 6,840
+# buffers and the incremental route then overflowed, so the top keeps
+# the repair of the placement stage.
+set route_repair_design 0
 
 # --------------------------------------------------------------------------
 # Checks

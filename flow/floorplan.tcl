@@ -107,7 +107,7 @@ if {$design eq "efpga_top"} {
   set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
   # Pitches keep the tiles' tracks and rows in step with the top's
-  set pitch_x [snap_up [expr {$tile_width + $channel_min}] $macro_step_x]
+  set pitch_x [snap_up [expr {$tile_width + $channel_min_x}] $macro_step_x]
   set pitch_y [snap_up [expr {$tile_height + $channel_min}] $macro_step_y]
   set channel_x [expr {$pitch_x - $tile_width}]
   set channel_y [expr {$pitch_y - $tile_height}]
@@ -122,7 +122,7 @@ if {$design eq "efpga_top"} {
   set die_width   [expr {$array_width + 2 * $array_margin}]
   set strip_rows  [expr {int(ceil($cell_area / $strip_utilization / ($die_width - 2 * $core_margin) / $row_height))}]
   set strip_top   [expr {$core_margin + max($strip_rows * $row_height, $strip_height_min)}]
-  set row0_y      [snap_up [expr {$strip_top + $channel_min}] $macro_step_y]
+  set row0_y      [snap_up [expr {$strip_top + $strip_channel_min}] $macro_step_y]
   set row1_y      [expr {$row0_y + $pitch_y}]
   set die_height  [expr {$row1_y + $tile_height + $array_margin}]
   set die_height  [snap_up $die_height $row_height]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl: small layout picture of a placed level
+# picture.tcl: small layout picture of a level
 # ==========================================================================
 
 source flow/common.tcl
@@ -19,4 +19,6 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
+# Fillers would hide the cells of a finished level
+lappend hidden -display_option [list {Instances/Physical/Fill cell} false]
 save_image -resolution [expr {$longest / double($picture_pixels)}] {*}$hidden $::env(PICTURE)

@@ -23,6 +23,7 @@ if {$scan_enable_case in {0 1}} {
   set_case_analysis $scan_enable_case $scan_enable_port
 }
 
+source flow/fence_strip.tcl
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ==========================================================================
-# report_timing.tcl: slack by path class at the slow corner
+# report_timing.tcl: slack by corner and by path class
 # ==========================================================================
 
 set report_file $build_dir/reports/${stage}_timing.rpt
@@ -14,6 +14,24 @@ proc query {words} {
 report_worst_slack -max -digits 1  > $report_file
 report_worst_slack -min -digits 1 >> $report_file
 report_tns -digits 1              >> $report_file
+
+# Worst and total slack of each kind and corner, one line each, for the
+# flow check
+set slack_file [open $build_dir/reports/${stage}_slack.txt w]
+foreach timing_corner $corners {
+  set scene_option {}
+  if {[llength $corners] > 1} {
+    set scene_option [list -corner $timing_corner]
+  }
+  foreach {kind side} {setup -max hold -min} {
+    set worst [worst_slack $side {*}$scene_option]
+    set total [total_negative_slack $side {*}$scene_option]
+    set line [format "%-5s %-3s worst %8.1f total %10.1f" $kind $timing_corner $worst $total]
+    puts $slack_file $line
+    puts "slack: $line"
+  }
+}
+close $slack_file
 
 set summary {}
 foreach {name from through to} $timing_classes {
