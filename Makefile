@@ -35,7 +35,7 @@ CORNERS             := SS TT FF
 .PHONY: all flow place route pictures clean-tile clean-top FORCE
 .PHONY: units-tile synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile final-tile abstract-tile check-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top check-top
-.PHONY: flow-check flow-check-tile flow-check-top
+.PHONY: flow-check flow-check-tile flow-check-top check-loops
 
 all: flow
 flow: final-tile final-top abstract-tile pictures check-tile check-top
@@ -214,6 +214,11 @@ flow-check-tile: $(TILE_DIR)/final.gds
 flow-check-top: $(TOP_DIR)/final.gds
 	$(call flow_check,$(TOP_DIR),$(TOP),$(FLOW_CHECK_INPUT_TOP),$(FLOW_CHECK_SDC_TOP))
 
+# The break points cut every fabric loop; KEEP_BREAK_POINT=PATTERN keeps one
+check-loops: $(TILE_DIR)/1_synth.v flow/check_loops.tcl
+	NETLIST=$(TILE_DIR)/1_synth.v $(PNR) $(TILE_DIR)/logs/check_loops.log flow/check_loops.tcl
+	@grep -E "^(PASS|FAIL)" $(TILE_DIR)/logs/check_loops.log
+
 pictures: $(TILE_DIR)/$(TILE).png $(TOP_DIR)/$(TOP).png
 
 $(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_1_fill.odb flow/picture.tcl
@@ -231,3 +236,11 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 FORCE:
+
+# --------------------------------------------------------------------------
+# Landing checks
+# --------------------------------------------------------------------------
+
+.PHONY: check
+check:
+	python3 scripts/check.py
