@@ -1,0 +1,40 @@
+.. ==========================================================================
+.. runs.rst: table of implementation runs
+.. ==========================================================================
+
+===============
+Run table
+===============
+
+1 Runs
+======
+
+Each run that decided something is listed below, with its record. Slacks
+are setup and hold at SS in mode ``user``, in ps, from the flow's own timing
+report at the stage reached. Placement figures use ideal clocks and
+estimated parasitics.
+
+The runs are listed in the following table.
+
+=====  =====  =================  ========  =========  =======  ========  =====  ==========
+Run    Level  Stage reached      WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Cells
+=====  =====  =================  ========  =========  =======  ========  =====  ==========
+R01    Tile   Synthesis          \-        \-         \-       \-        \-     67,825
+R02    Tile   Placement          -121.5    \-         -7.5     \-        \-     48,794
+R02    Top    Placement          -332.6    \-         24.0     \-        \-     7,838
+R03    Tile   Detailed route     -72.1     -8,439     13.8     0         0      49,117
+R03    Top    Detailed route     -102.7    -11,124    6.2      0         0      6,507
+=====  =====  =================  ========  =========  =======  ========  =====  ==========
+
+Hold is the worst of SS and FF once the clock tree is built. Cells exclude
+taps and fill; the top's count excludes the tiles. R01 is at six clusters
+and the later runs at four.
+
+2 Records
+=========
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_first_placement
+   r03_first_route
