@@ -12,6 +12,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(DEF)
 
 # Cells and the upper metals, the longer side in the level's own pixel count
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set picture_pixels $::env(PICTURE_PIXELS)
+}
 set die   [[ord::get_db_block] getDieArea]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
