@@ -15,7 +15,10 @@ module efpga_cluster
   input  logic                    carry_in,
   output logic                    carry_out,
   input  logic [3:0][TRACKS-1:0]  incoming,
+  // Routing loops close through the hold gates by design
+  // verilator lint_off UNOPTFLAT
   output logic [3:0][TRACKS-1:0]  outgoing
+  // verilator lint_on UNOPTFLAT
 );
 
   // ==========================================================================
@@ -83,10 +86,12 @@ module efpga_cluster
   // Slices
   // ==========================================================================
 
-  logic [1:0][7:0] registered;
-  logic [1:0][3:0] combinational;
-  logic [2:0]      carry;
-  logic [23:0]     cluster_outputs;
+  logic [1:0][7:0]      registered;
+  logic [1:0][1:0][7:0] registered_feedback;
+  logic [1:0][3:0]      combinational;
+  logic [2:0]           carry;
+  logic [23:0]          cluster_outputs;
+  logic [1:0][23:0]     feedback;
 
   assign carry[0]  = carry_in;
   assign carry_out = carry[2];
@@ -97,27 +102,34 @@ module efpga_cluster
     efpga_slice #(
       .MEM (s == 0)
     ) u_slice (
-      .cfg_clk         (cfg_clk),
-      .user_clock      (cluster_clock),
-      .table_clock     (table_clock[s]),
-      .user_rst        (user_rst),
-      .fabric_live     (fabric_live),
-      .memory_mode     (memory_mode),
-      .config_next     (config_next[SLICE_BITS*s +: SLICE_BITS]),
-      .config_bits     (config_bits[SLICE_BITS*s +: SLICE_BITS]),
-      .lut_inputs      (routed[ROUTED +: 24]),
-      .bypass          (routed[ROUTED + 24 +: 8]),
-      .clock_enable    (routed[ROUTED + 32]),
-      .set_reset       (routed[ROUTED + 33]),
-      .routed_carry_in (routed[ROUTED + 34]),
-      .chain_carry_in  (carry[s]),
-      .carry_out       (carry[s + 1]),
-      .registered      (registered[s]),
-      .combinational   (combinational[s])
+      .cfg_clk             (cfg_clk),
+      .user_clock          (cluster_clock),
+      .table_clock         (table_clock[s]),
+      .user_rst            (user_rst),
+      .fabric_live         (fabric_live),
+      .memory_mode         (memory_mode),
+      .config_next         (config_next[SLICE_BITS*s +: SLICE_BITS]),
+      .config_bits         (config_bits[SLICE_BITS*s +: SLICE_BITS]),
+      .lut_inputs          (routed[ROUTED +: 24]),
+      .bypass              (routed[ROUTED + 24 +: 8]),
+      .clock_enable        (routed[ROUTED + 32]),
+      .set_reset           (routed[ROUTED + 33]),
+      .routed_carry_in     (routed[ROUTED + 34]),
+      .chain_carry_in      (carry[s]),
+      .carry_out           (carry[s + 1]),
+      .registered          (registered[s]),
+      .registered_feedback (registered_feedback[s]),
+      .combinational       (combinational[s])
     );
   end
 
+  // The switch box reads the slices' flops and the crossbar their copies,
+  // one for the outputs of each slice
   assign cluster_outputs = {combinational, registered};
+
+  for (genvar s = 0; s < 2; s++) begin : gen_feedback
+    assign feedback[s] = {combinational, registered_feedback[1][s], registered_feedback[0][s]};
+  end
 
   // ==========================================================================
   // Routing
@@ -128,7 +140,7 @@ module efpga_cluster
     .config_next     (config_next[XBAR_OFFSET +: XBAR_BITS]),
     .config_bits     (config_bits[XBAR_OFFSET +: XBAR_BITS]),
     .incoming        (incoming),
-    .cluster_outputs (cluster_outputs),
+    .cluster_outputs (feedback),
     .routed          (routed)
   );
 

@@ -49,14 +49,15 @@ module efpga_sbox
         endcase
       end
 
-      always_comb begin
-        case (value)
-          3'd3:    cluster_half = cluster_outputs[i % 24];
-          3'd4:    cluster_half = cluster_outputs[(i + 8) % 24];
-          3'd5:    cluster_half = cluster_outputs[(i + 16) % 24];
-          default: cluster_half = 1'b0;
-        endcase
-      end
+      // Kept one-hot picks hold the static value off the timed path from
+      // the cluster outputs
+      (* keep *) logic [2:0] pick;
+
+      assign pick = {value == 3'd5, value == 3'd4, value == 3'd3};
+
+      assign cluster_half = (pick[0] & cluster_outputs[i % 24])
+                          | (pick[1] & cluster_outputs[(i + 8) % 24])
+                          | (pick[2] & cluster_outputs[(i + 16) % 24]);
 
       efpga_or_join u_sbox_join (
         .track_half   (track_half),

@@ -12,7 +12,9 @@ module efpga_slice
   input  logic                  table_clock,
   input  logic                  user_rst,
   input  logic                  fabric_live,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]            memory_mode,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [SLICE_BITS-1:0] config_next,
   output logic [SLICE_BITS-1:0] config_bits,
   input  logic [3:0][5:0]       lut_inputs,
@@ -23,6 +25,7 @@ module efpga_slice
   input  logic                  chain_carry_in,
   output logic                  carry_out,
   output logic [7:0]            registered,
+  output logic [1:0][7:0]       registered_feedback,
   output logic [3:0]            combinational
 );
 
@@ -77,9 +80,14 @@ module efpga_slice
     logic [3:0][63:0] srl_next;
     logic [3:0][63:0] user_next;
 
-    assign ram_mode     = memory_mode == 2'd1;
-    assign srl_mode     = memory_mode == 2'd2;
-    assign write_select = 64'd1 << lut_inputs[3];
+    // The write address is gated by the mode, so that its decode hangs on
+    // gates of its own and not on the LUT D inputs of the fixed paths
+    (* keep *) logic [5:0] write_address;
+
+    assign ram_mode      = memory_mode == 2'd1;
+    assign srl_mode      = memory_mode == 2'd2;
+    assign write_address = lut_inputs[3] & {6{ram_mode}};
+    assign write_select  = 64'd1 << write_address;
 
     for (genvar k = 0; k < 4; k++) begin : gen_lut
       assign ram_next[k]  = (truth_table[k] & ~write_select) | ({64{bypass[2*k]}} & write_select);
@@ -100,27 +108,30 @@ module efpga_slice
   // LUT read
   // ==========================================================================
 
-  // Input 1 switches the leaf muxes and input 6 the root mux, so the last
-  // inputs have the shortest path to the F7 and F8 muxes.
-  function automatic logic read_lut(input logic [63:0] contents, input logic [5:0] index);
-    logic [63:0] node;
-    node = contents;
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < (32 >> level); i++) begin
-        node[i] = index[level] ? node[2*i + 1] : node[2*i];
-      end
-    end
-    return node[0];
-  endfunction
-
-  logic [3:0] lut;
+  // Each LUT is an AND-OR under one-hot lines of inputs 1 to 3 (low) and
+  // 4 to 6 (high): first along each row of eight table bits, then across
+  // the rows. No LUT input then drives more than a few gates, where a mux
+  // tree loads the input at its leaves with 32. Lines, rows and outputs
+  // are kept, so that synthesis does not rebuild the read as a chain.
+  (* keep *) logic [3:0] lut;
 
   for (genvar k = 0; k < 4; k++) begin : gen_read
     logic [5:0] read_index;
 
+    (* keep *) logic [7:0] low_line;
+    (* keep *) logic [7:0] high_line;
+    (* keep *) logic [7:0] row;
+
     // SRL32 reads bits 0 to 31 only
     assign read_index = {lut_inputs[k][5] & ~srl_mode, lut_inputs[k][4:0]};
-    assign lut[k]     = read_lut(truth_table[k], read_index);
+    assign low_line   = 8'd1 << read_index[2:0];
+    assign high_line  = 8'd1 << read_index[5:3];
+
+    for (genvar r = 0; r < 8; r++) begin : gen_row
+      assign row[r] = |(truth_table[k][8*r +: 8] & low_line);
+    end
+
+    assign lut[k] = |(row & high_line);
   end
 
   // ==========================================================================
@@ -137,14 +148,26 @@ module efpga_slice
   assign f8    = bypass[3] ? f7_cd : f7_ab;
   assign wide  = {f8, f7_cd, f8, f7_ab};
 
+  // LUTs that reach the wide result of each position
+  logic [3:0][3:0] wide_route;
+
+  assign wide_route[0] = {2'b00, bypass[1], ~bypass[1]};
+  assign wide_route[2] = {bypass[5], ~bypass[5], 2'b00};
+  assign wide_route[1] = {bypass[3] & bypass[5], bypass[3] & ~bypass[5],
+                          ~bypass[3] & bypass[1], ~bypass[3] & ~bypass[1]};
+  assign wide_route[3] = wide_route[1];
+
   // ==========================================================================
   // Carry lookahead and select
   // ==========================================================================
 
   logic [3:0] propagate;
   logic [3:0] generate_bit;
+  logic [3:0] transmit;
   logic [4:0] carry_zero;
   logic [4:0] carry_one;
+  logic [3:0] sum_zero;
+  logic [3:0] sum_one;
   logic [3:0] sum;
 
   // Kept so that carry-in reaches the carry-out only through pin A1 of the
@@ -153,34 +176,43 @@ module efpga_slice
   (* keep *) logic carry_out_zero;
   (* keep *) logic carry_out_one;
 
+  // The lookahead takes a | b in place of a ^ b. It gives the same carries
+  // and keeps the XOR off the carry path.
   for (genvar k = 0; k < 4; k++) begin : gen_operand
     assign propagate[k]    = lut_inputs[k][0] ^ lut_inputs[k][1];
     assign generate_bit[k] = lut_inputs[k][0] & lut_inputs[k][1];
+    assign transmit[k]     = lut_inputs[k][0] | lut_inputs[k][1];
   end
+
+  // Two-level lookahead over the bit pairs 3:2 and 1:0, with the pairs'
+  // terms kept so that synthesis builds no ripple chain
+  (* keep *) logic high_generate;
+  (* keep *) logic high_transmit;
+  (* keep *) logic low_generate_zero;
+  (* keep *) logic low_generate_one;
+
+  assign high_generate     = generate_bit[3] | (transmit[3] & generate_bit[2]);
+  assign high_transmit     = transmit[3] & transmit[2];
+  assign low_generate_zero = generate_bit[1] | (transmit[1] & generate_bit[0]);
+  assign low_generate_one  = generate_bit[1] | (transmit[1] & transmit[0]);
 
   assign carry_zero[0] = 1'b0;
   assign carry_zero[1] = generate_bit[0];
-  assign carry_zero[2] = generate_bit[1]
-                       | (propagate[1] & generate_bit[0]);
-  assign carry_zero[3] = generate_bit[2]
-                       | (propagate[2] & generate_bit[1])
-                       | (&propagate[2:1] & generate_bit[0]);
-  assign carry_zero[4] = generate_bit[3]
-                       | (propagate[3] & generate_bit[2])
-                       | (&propagate[3:2] & generate_bit[1])
-                       | (&propagate[3:1] & generate_bit[0]);
+  assign carry_zero[2] = low_generate_zero;
+  assign carry_zero[3] = generate_bit[2] | (transmit[2] & low_generate_zero);
+  assign carry_zero[4] = high_generate | (high_transmit & low_generate_zero);
 
   assign carry_one[0] = 1'b1;
-  assign carry_one[1] = carry_zero[1] | propagate[0];
-  assign carry_one[2] = carry_zero[2] | (&propagate[1:0]);
-  assign carry_one[3] = carry_zero[3] | (&propagate[2:0]);
-  assign carry_one[4] = carry_zero[4] | (&propagate[3:0]);
+  assign carry_one[1] = transmit[0];
+  assign carry_one[2] = low_generate_one;
+  assign carry_one[3] = generate_bit[2] | (transmit[2] & low_generate_one);
+  assign carry_one[4] = high_generate | (high_transmit & low_generate_one);
 
   assign carry_in = cin_select ? routed_carry_in : chain_carry_in;
 
-  for (genvar k = 0; k < 4; k++) begin : gen_sum
-    assign sum[k] = carry_in ? (propagate[k] ^ carry_one[k]) : (propagate[k] ^ carry_zero[k]);
-  end
+  assign sum_zero = propagate ^ carry_zero[3:0];
+  assign sum_one  = propagate ^ carry_one[3:0];
+  assign sum      = carry_in ? sum_one : sum_zero;
 
   assign carry_out_zero = carry_zero[4];
   assign carry_out_one  = carry_one[4];
@@ -219,25 +251,71 @@ module efpga_slice
   // Flops
   // ==========================================================================
 
-  logic [7:0] flop_data;
+  // Controls
+  logic load_initial;
+  logic load_data;
+  logic hold_value;
 
-  for (genvar j = 0; j < 8; j++) begin : gen_flop_data
-    always_comb begin
-      case (data_select[j])
-        2'd0:    flop_data[j] = lut[j / 2];
-        2'd1:    flop_data[j] = wide[j / 2];
-        2'd2:    flop_data[j] = sum[j / 2];
-        default: flop_data[j] = bypass[j];
-      endcase
+  assign load_initial = user_rst | (sr_used & set_reset);
+  assign load_data    = ~load_initial & (~ce_used | clock_enable);
+  assign hold_value   = ~load_initial & ce_used & ~clock_enable;
+
+  // The LUT outputs and carry-in come last, so F7, F8, the data select
+  // and the controls are folded into kept enables, and the late signals
+  // meet a short AND-OR in front of the flop.
+  //
+  // The kit's flops have only QN, so every flop stores the complement and
+  // its QN pin gives the true value with no inverter behind it. Each flop
+  // has three copies to share out the load of its cluster output: copy 0
+  // feeds the switch box, copies 1 and 2 the crossbar outputs of slices 0
+  // and 1. Every copy holds its own value, so that each has its own gate
+  // in front of it.
+  localparam int COPIES = 3;
+
+  (* keep *) logic [COPIES-1:0][7:0] registered_inverted;
+
+  for (genvar j = 0; j < 8; j++) begin : gen_flop
+    localparam int POSITION = j / 2;
+
+    (* keep *) logic [3:0] lut_enable;
+    (* keep *) logic       lut_term;
+    (* keep *) logic       sum_one_term;
+    (* keep *) logic       sum_zero_term;
+    (* keep *) logic       sum_term;
+    logic [3:0]            pick;
+    logic                  bypass_term;
+
+    assign pick = 4'd1 << data_select[j];
+
+    for (genvar m = 0; m < 4; m++) begin : gen_lut_enable
+      assign lut_enable[m] = load_data & ((pick[0] & (m == POSITION)) | (pick[1] & wide_route[POSITION][m]));
+    end
+
+    assign lut_term      = |(lut & lut_enable);
+    assign sum_one_term  = load_data & pick[2] & sum_one[POSITION];
+    assign sum_zero_term = load_data & pick[2] & sum_zero[POSITION];
+    assign sum_term      = (carry_in & sum_one_term) | (~carry_in & sum_zero_term);
+    assign bypass_term   = load_data & pick[3] & bypass[j];
+
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+      (* keep *) logic rest_term;
+      logic            next;
+
+      assign rest_term = bypass_term
+                       | (load_initial & initial_value[j])
+                       | (hold_value & ~registered_inverted[c][j]);
+      assign next      = lut_term | sum_term | rest_term;
+
+      always_ff @(posedge user_clock) begin
+        registered_inverted[c][j] <= ~next;
+      end
     end
   end
 
-  always_ff @(posedge user_clock) begin
-    if (user_rst || (sr_used && set_reset)) begin
-      registered <= initial_value;
-    end else if (!ce_used || clock_enable) begin
-      registered <= flop_data;
-    end
+  assign registered = ~registered_inverted[0];
+
+  for (genvar c = 1; c < COPIES; c++) begin : gen_feedback
+    assign registered_feedback[c-1] = ~registered_inverted[c];
   end
 
 endmodule

@@ -21,9 +21,11 @@ module efpga_tile
   input  logic [TRACKS*N_CLUSTERS-1:0]   e_in,
   output logic [TRACKS*N_CLUSTERS-1:0]   w_out,
   output logic [TRACKS*N_CLUSTERS-1:0]   e_out,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                           scan_en,
   input  logic                           test_mode,
   input  logic [SCAN_CHAINS-1:0]         scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0]         scan_out
 );
 

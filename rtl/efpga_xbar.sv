@@ -9,7 +9,7 @@ module efpga_xbar
   input  logic [XBAR_BITS-1:0]    config_next,
   output logic [XBAR_BITS-1:0]    config_bits,
   input  logic [3:0][TRACKS-1:0]  incoming,
-  input  logic [23:0]             cluster_outputs,
+  input  logic [1:0][23:0]        cluster_outputs,
   output logic [XBAR_OUTPUTS-1:0] routed
 );
 
@@ -32,33 +32,50 @@ module efpga_xbar
   // ==========================================================================
 
   logic [TRACK_INPUTS-1:0] tracks;
-  logic [63:0]             sources;
 
   // Ten wires from each side
   for (genvar t = 0; t < TRACK_INPUTS; t++) begin : gen_track
     assign tracks[t] = incoming[t / 10][3 * (t % 10) + t / 10];
   end
 
-  assign sources = {cluster_outputs, tracks};
-
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
+  // Every output is an AND-OR of its sources under one-hot select lines,
+  // first along each group of eight sources and then across the groups.
+  // Groups 0 to 4 hold the tracks and groups 5 to 7 cluster outputs 0 to
+  // 23. The selects are static in user mode, so the decode stays off the
+  // timed paths. The lines and group terms are kept, so that synthesis
+  // does not fold the selects back into deep mux chains.
   for (genvar o = 0; o < XBAR_OUTPUTS; o++) begin : gen_output
-    if (o < 70 && (o % 35) < 24) begin : gen_join
+    localparam bit LUT_INPUT = (o < 70) && ((o % 35) < 24);
+    localparam int SLICE     = (o < 35) ? 0 : 1;
+
+    logic [7:0][7:0] sources;
+
+    (* keep *) logic [7:0] low_select;
+    (* keep *) logic [7:0] group_select;
+    (* keep *) logic [7:0] group_term;
+
+    // Each slice's outputs read their own copy of the cluster outputs
+    assign sources = {cluster_outputs[SLICE], tracks};
+
+    assign low_select   = 8'd1 << select[o][2:0];
+    assign group_select = 8'd1 << select[o][5:3];
+
+    for (genvar g = 0; g < 8; g++) begin : gen_group
+      assign group_term[g] = |(sources[g] & low_select);
+    end
+
+    if (LUT_INPUT) begin : gen_join
       // Both halves are kept as written, so that synthesis cannot move
       // cluster terms onto the join's track pin, whose arc is disabled.
       (* keep *) logic track_half;
       (* keep *) logic cluster_half;
 
-      assign track_half = (select[o] < 6'(TRACK_INPUTS)) ? sources[select[o]] : 1'b0;
-
-      // Selects 40 to 63 are 101xxx, 110xxx and 111xxx, so the cluster half
-      // is three 8:1 muxes and an AND-OR to keep fixed path 1 short.
-      assign cluster_half = ((select[o][5:3] == 3'd5) & cluster_outputs[{2'd0, select[o][2:0]}])
-                          | ((select[o][5:3] == 3'd6) & cluster_outputs[{2'd1, select[o][2:0]}])
-                          | ((select[o][5:3] == 3'd7) & cluster_outputs[{2'd2, select[o][2:0]}]);
+      assign track_half   = |(group_term[4:0] & group_select[4:0]);
+      assign cluster_half = |(group_term[7:5] & group_select[7:5]);
 
       efpga_or_join u_lut_join (
         .track_half   (track_half),
@@ -66,9 +83,13 @@ module efpga_xbar
         .joined       (routed[o])
       );
     end else begin : gen_control
-      // Bypass, CE, SR, carry-in and WE stay one 64:1 mux, because their
-      // arcs from the tracks are timed.
-      assign routed[o] = sources[select[o]];
+      // Bypass, CE, SR, carry-in and WE are timed from the tracks as well,
+      // so their eight groups join in two kept halves.
+      (* keep *) logic [1:0] half;
+
+      assign half[0]   = |(group_term[3:0] & group_select[3:0]);
+      assign half[1]   = |(group_term[7:4] & group_select[7:4]);
+      assign routed[o] = |half;
     end
   end
 
