@@ -484,7 +484,9 @@ The constraints disable timing at exactly these points:
 
 1. the switch box's arcs from incoming wires (every switch-box loop is broken
    and a timed route is one hop);
-2. both arcs of every hold gate (every loop through logic is broken);
+2. both arcs of every hold gate (every loop through logic is broken), and
+   the ``fabric_live`` arc of every edge gate, which rises while the slice
+   flops are held in reset;
 3. each slice's carry-in to carry-out arc (a timed carry spans two slices);
 4. the crossbar's arcs from track inputs into the LUT-input muxes, which
    also feed the carry operands.

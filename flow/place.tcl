@@ -23,6 +23,10 @@ if {$scan_enable_case in {0 1}} {
   set_case_analysis $scan_enable_case $scan_enable_port
 }
 
+# Setup repair here already, because the fixed paths are one cycle by the
+# specification and the clock tree stage starts from what placement leaves
+repair_timing -setup
+
 source flow/fence_strip.tcl
 detailed_placement
 improve_placement
