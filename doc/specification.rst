@@ -503,3 +503,93 @@ on ``cfg_clk`` and chains 6 and 7 on ``user_clk``. At the top, chain ``n``
 runs from ``scan_in[n]`` through chain ``n`` of tiles 0 to 7 and the top's
 own flops of that clock to ``scan_out[n]``. In the RTL the scan outputs are
 tied low and the chains are stitched in the flow.
+
+10 Floorplan
+============
+
+10.1 Tile
+---------
+
+The tile is sized from its synthesized and scan-swapped cell area at 62%
+utilization, in a rectangle twice as tall as wide, with its sides on whole
+track and row pitches. At four clusters this gives 69.12 by 138.24 um with
+61.6% of the core filled at the floorplan (run R04). The clusters fall into
+column order, cluster 0 at the south, without placement regions.
+
+The pins lie on the edges that the plan gives them. The south edge carries
+the clocks, ``user_rst``, ``fabric_live``, the frame ports, ``carry_in``,
+``s_in``, ``s_out`` and the test ports, with the frame and track bits
+interleaved. ``n_in[i]`` and ``n_out[i]`` stand at the x of ``s_out[i]`` and
+``s_in[i]``, and ``carry_out`` above ``carry_in``, so that a tile above
+meets them straight. The west and east pins of cluster ``c`` stand at that
+cluster's height, ``w_out[i]`` opposite ``e_in[i]``. Signals route on M1 to
+M6.
+
+10.2 Top
+--------
+
+The eight tiles stand in two rows of four, in orientation R0, on a grid of
+whole track and row pitches. The die's width is two margins of 4.32 um,
+four tiles and three column channels of 8.208 um, which gives 309.744 um.
+Its height is the strip with its gap to row 0 (21.6 um with the margins),
+two tiles and a row channel of 8.64 um, which gives 315.36 um (run R04).
+
+The column channels carry each tile's west and east tracks and the upper
+row's nets from the strip. At 4.2 um global routing overflowed there (434
+nets against 372 tracks), so they were widened to 8 um or more, within the
+10 um limit. The channels hold only repeaters, clock buffers, taps and
+ties: new cells that reach no tile pin are kept in the strip.
+
+The top logic lies in the strip along the south edge. The user ports of
+tile ``t`` stand under that tile, and the register port, clocks and test
+ports near the middle. The top routes on M1 to M7 and reaches row 1 over
+row 0 on M7.
+
+11 Clock structure
+==================
+
+At the top, ``user_clk`` is balanced to the eight root gates and the I/O
+registers. A tile's own insertion delay is added to its pin's arrival, so
+the registers on both sides of a tile edge meet within the skew budget.
+The skew budget of 120 ps is shared out as follows.
+
+=========================================  =======
+Share                                      Budget
+=========================================  =======
+Inside a tile                              30 ps
+Between tile clock pins, after insertion   40 ps
+On-chip variation on unshared insertion    50 ps
+=========================================  =======
+
+A tile's registers on port paths lie within 47.6 ps (5% of the period) of
+their mean arrival. The clock trees are built with bounded skew and a slew
+limit at the register pins of 60 ps at TT, since the tree builder would
+otherwise spend skew on timing.
+
+12 Power grid
+=============
+
+The tile's grid has M1 and M2 rails, M5 straps joined to the rails by via
+stacks, and M6 straps as its pins. M3 straps, which the plan names, run the
+same way as M5 in this kit and would need M4 to join them. Along a whole
+strap that blocked every M4 track, and between the via stacks it left the
+scan flops' M2 pins without access, so the grid has no M3 straps.
+
+The top's grid has M9 and M8 straps aligned to the bumps, M7 straps down
+onto the tiles' M6 straps and the strip's rails, and its own rails in the
+strip. Each bump column has a VDD strap 4 um west and a VSS strap 4 um east
+of the bump centres.
+
+The static drop limit of 3% at 1.25 times virus power is 2.4% at the virus
+power, since static drop scales with current. It is shared out as 0.8% in
+the tile, from its M6 pins to its cells, and 1.6% in the top, from the
+bumps to the tiles' pins.
+
+13 Power measurement
+====================
+
+Power is taken from the workload run over the window between
+``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, and the idle figure
+over the window between ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``.
+Tile power is counted on ``u_tile_1``, an interior tile whose four sides are
+all live.
