@@ -35,7 +35,7 @@ CORNERS             := SS TT FF
 .PHONY: all flow place route pictures clean-tile clean-top FORCE
 .PHONY: units-tile synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile final-tile abstract-tile check-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top check-top
-.PHONY: flow-check flow-check-tile flow-check-top check-loops doc-images
+.PHONY: flow-check flow-check-tile flow-check-top check-loops doc-images bumps
 
 all: flow
 flow: final-tile final-top abstract-tile pictures check-tile check-top
@@ -228,6 +228,10 @@ $(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_1_fill.odb flow/picture.tcl
 $(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# The top's power feed points in its sign-off configuration, for its die
+bumps: $(TOP_DIR)/2_1_floorplan.odb scripts/bumps.py
+	python3 scripts/bumps.py $(TOP_DIR)/2_1_floorplan.def signoff/efpga_top.toml
 
 # Small pictures for the documents, from the finished levels
 doc-images: $(TILE_DIR)/6_1_fill.odb $(TOP_DIR)/6_1_fill.odb flow/picture.tcl

@@ -138,7 +138,7 @@ set track_output_share   0.60
 set carry_input_share    0.55
 set carry_output_share   0.45
 set reset_input_share    0.40
-set live_input_share     0.65
+set live_input_share     0.40
 set frame_input_share    0.50
 set frame_output_share   0.60
 set scan_share           0.40

@@ -36,12 +36,17 @@ set channel_max       10.0
 # A column channel carries the tiles' east and west tracks and the upper
 # row's nets from the strip. Global routing overflowed there at 4.2 um
 # (434 nets against 372 tracks beside u_tile_1) and, at the tiles'
-# corners, still at 6.3 um.
-set channel_min_x     8.0
+# corners, still at 6.3 um. With the tiles at 69.12 um the detailed router
+# left 457 violations (more nets than tracks) at the mouth of the middle
+# channel under row 0, so it takes the most that the 10 um limit allows on
+# the tiles' track grid.
+set channel_min_x     9.5
 
 # The strip's nets for the tiles fan out sideways under row 0, where a
-# 5.4 um gap overflowed at the mouth of the middle channel
-set strip_channel_min 8.0
+# 5.4 um gap overflowed at the mouth of the middle channel. The same place
+# held the router's violations at 8 um, and row 0 steps by 8.64 um, so the
+# gap takes one more step.
+set strip_channel_min 14.5
 set array_margin      4.32
 set core_margin       1.08
 

@@ -48,10 +48,9 @@ sdc  = ["constraints/efpga_tile.sdc"]
 #               after it (45 %).
 #   user_rst    From one start-up reset register in the top, buffered to
 #               all eight tiles, the upper row over the lower on M7: 40 %.
-#   fabric_live The AND of the live flag and the user_rst_n port, whose
-#               own input delay is 45 % of the period at the top: 65 %,
-#               which leaves about 300 ps for the tile's buffer tree into
-#               the memory write gates and the memory bits' data select.
+#   fabric_live The AND of the live flag and the registered user_rst_n,
+#               both top registers, buffered to all eight tiles like
+#               user_rst: 40 %.
 #   Frames      On cfg_clk (4 ns). cfg_frame_in comes from the staging
 #               registers or back through the readback mux (50 %).
 #               cfg_frame_out also reaches reg_rdata through the readback
@@ -102,7 +101,7 @@ driver     = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name       = ["fabric_live"]
 modes      = ["user", "config", "shift"]
-input_pct  = [0.0, 65.0]
+input_pct  = [0.0, 40.0]
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
