@@ -111,25 +111,48 @@ to_ns    = "virus_end_ns"
 
 # The package's bumps, 50 um apart over the whole outline and alternating
 # VDD and VSS, the first (VDD) centred 25 um from the die's south-west
-# corner. Each bump column has a VDD strap 4 um west of the bump centres
-# and a VSS strap 4 um east of them on M9, and each bump feeds the strap
-# of its own net. The points follow the die of 331 x 341 um, seven rows of
-# seven bumps, and move with it.
+# corner. Each bump feeds the M9 strap of its own net, 4 um to its west
+# (VDD) or east (VSS). make bumps rewrites the points for the current die.
+# Feed points, written by scripts/bumps.py
+# from a die of 313.632 x 324.000 um
 sources.VDD = [
-  ["M9",  21.0,  25.0], ["M9", 121.0,  25.0], ["M9", 221.0,  25.0], ["M9", 321.0,  25.0],
-  ["M9",  71.0,  75.0], ["M9", 171.0,  75.0], ["M9", 271.0,  75.0],
-  ["M9",  21.0, 125.0], ["M9", 121.0, 125.0], ["M9", 221.0, 125.0], ["M9", 321.0, 125.0],
-  ["M9",  71.0, 175.0], ["M9", 171.0, 175.0], ["M9", 271.0, 175.0],
-  ["M9",  21.0, 225.0], ["M9", 121.0, 225.0], ["M9", 221.0, 225.0], ["M9", 321.0, 225.0],
-  ["M9",  71.0, 275.0], ["M9", 171.0, 275.0], ["M9", 271.0, 275.0],
-  ["M9",  21.0, 325.0], ["M9", 121.0, 325.0], ["M9", 221.0, 325.0], ["M9", 321.0, 325.0],
+  ["M9", 21.0, 25.0],
+  ["M9", 121.0, 25.0],
+  ["M9", 221.0, 25.0],
+  ["M9", 71.0, 75.0],
+  ["M9", 171.0, 75.0],
+  ["M9", 271.0, 75.0],
+  ["M9", 21.0, 125.0],
+  ["M9", 121.0, 125.0],
+  ["M9", 221.0, 125.0],
+  ["M9", 71.0, 175.0],
+  ["M9", 171.0, 175.0],
+  ["M9", 271.0, 175.0],
+  ["M9", 21.0, 225.0],
+  ["M9", 121.0, 225.0],
+  ["M9", 221.0, 225.0],
+  ["M9", 71.0, 275.0],
+  ["M9", 171.0, 275.0],
+  ["M9", 271.0, 275.0],
 ]
 sources.VSS = [
-  ["M9",  79.0,  25.0], ["M9", 179.0,  25.0], ["M9", 279.0,  25.0],
-  ["M9",  29.0,  75.0], ["M9", 129.0,  75.0], ["M9", 229.0,  75.0], ["M9", 329.0,  75.0],
-  ["M9",  79.0, 125.0], ["M9", 179.0, 125.0], ["M9", 279.0, 125.0],
-  ["M9",  29.0, 175.0], ["M9", 129.0, 175.0], ["M9", 229.0, 175.0], ["M9", 329.0, 175.0],
-  ["M9",  79.0, 225.0], ["M9", 179.0, 225.0], ["M9", 279.0, 225.0],
-  ["M9",  29.0, 275.0], ["M9", 129.0, 275.0], ["M9", 229.0, 275.0], ["M9", 329.0, 275.0],
-  ["M9",  79.0, 325.0], ["M9", 179.0, 325.0], ["M9", 279.0, 325.0],
+  ["M9", 79.0, 25.0],
+  ["M9", 179.0, 25.0],
+  ["M9", 279.0, 25.0],
+  ["M9", 29.0, 75.0],
+  ["M9", 129.0, 75.0],
+  ["M9", 229.0, 75.0],
+  ["M9", 79.0, 125.0],
+  ["M9", 179.0, 125.0],
+  ["M9", 279.0, 125.0],
+  ["M9", 29.0, 175.0],
+  ["M9", 129.0, 175.0],
+  ["M9", 229.0, 175.0],
+  ["M9", 79.0, 225.0],
+  ["M9", 179.0, 225.0],
+  ["M9", 279.0, 225.0],
+  ["M9", 29.0, 275.0],
+  ["M9", 129.0, 275.0],
+  ["M9", 229.0, 275.0],
 ]
+# End of feed points
