@@ -119,17 +119,17 @@ class Script:
     def user_reset(self, cycles):
         self.emit(OP_USER_RESET, cycles)
 
-    def load(self, words):
+    def load(self, words, pause=True):
         base = len(self.words)
         self.words.extend(words)
         for word in words:
             self.controller.edge((1, model.ADDRESS_FRAME_DATA, word))
-        self.emit(OP_LOAD, len(words), base)
+        self.emit(OP_LOAD, len(words), base, 0, int(pause))
 
-    def load_array(self, array):
-        self.load(array.stream())
+    def load_array(self, array, pause=True):
+        self.load(array.stream(), pause)
 
-    def readback(self, frames=CHAIN_DEPTH):
+    def readback(self, frames=CHAIN_DEPTH, pause=True):
         self.write(model.ADDRESS_READBACK_START, 0)
         expected = []
         for _ in range(frames * N_TILES):
@@ -138,7 +138,7 @@ class Script:
             expected.append(value)
         base = len(self.words)
         self.words.extend(expected)
-        self.emit(OP_READBACK, len(expected), base)
+        self.emit(OP_READBACK, len(expected), base, 0, int(pause))
         return expected
 
     def readback_words(self, count):
@@ -255,7 +255,7 @@ class Script:
                 chunk = self.text[offset:offset + 16] or b"\0"
                 handle.write(" ".join("%02x" % byte for byte in chunk) + "\n")
         assert len(self.commands) <= 16384 and len(self.vectors) <= 8192
-        assert len(self.words) <= 32768 and len(self.text) <= 16384
+        assert len(self.words) <= 65536 and len(self.text) <= 16384
 
 
 # ==========================================================================
@@ -543,11 +543,215 @@ def wide_function(builder, tile, cluster, slice_index, input_bits):
 
 
 # ==========================================================================
+# Routing sweep
+# ==========================================================================
+
+PARITY = lut_table(lambda values: sum(values) & 1)
+SWEEP_VALUES = 6
+SWEEP_CONFIGS = 22
+SWEEP_CYCLES = 80
+
+
+def readable(wire, side):
+    step, rest = divmod(wire - side, 3)
+    return rest == 0 and 0 <= step < 10
+
+
+def wire_keys():
+    for tile in range(N_TILES):
+        for cluster in range(N_CLUSTERS):
+            for direction in range(4):
+                for wire in range(TRACKS):
+                    yield (tile, cluster, direction, wire)
+
+
+def wire_parent(key, value):
+    """What feeds an outgoing wire on a track value: another wire, user_in or 0."""
+    tile, cluster, direction, wire = key
+    side = (direction + value + 1) % 4
+    reached = Builder.neighbour(tile, cluster, side)
+    if reached is None:
+        if side == SOUTH and tile < 4 and cluster == 0:
+            return ("in",)
+        return ("zero",)
+    return ("wire", (reached[0], reached[1], (side + 2) % 4, wire))
+
+
+def wire_seen(key):
+    """True where the wire reaches user_out or a crossbar input of its neighbour."""
+    tile, cluster, direction, wire = key
+    if direction == SOUTH and tile < 4 and cluster == 0:
+        return True
+    reached = Builder.neighbour(tile, cluster, direction)
+    return reached is not None and readable(wire, (direction + 2) % 4)
+
+
+def sweep_routes(rng, coverage):
+    """Switch-box values that favour untested values on wires that user_out observes.
+
+    Every crossbar reads all its live track inputs, so a wire is observed when its
+    neighbour reads it, or when an observed wire continues it. Observed wires
+    choose their values first and pull their sources into the observed set.
+    """
+    values = {}
+    parent = {}
+    observed = set()
+    queue = [key for key in wire_keys() if wire_seen(key)]
+    rng.shuffle(queue)
+    observed.update(queue)
+    queue = collections.deque(queue)
+
+    def weight(key, value):
+        count = coverage[key][value]
+        return 1.0 if count == 0 else 0.1 / count
+
+    def closes_loop(source, key):
+        while source in parent:
+            source = parent[source]
+            if source == key:
+                return True
+        return source == key
+
+    while queue:
+        key = queue.popleft()
+        options = []
+        for value in range(SWEEP_VALUES):
+            score = weight(key, value) + 0.01 * rng.random()
+            if value < 3:
+                source = wire_parent(key, value)
+                if source[0] == "zero":
+                    continue
+                if source[0] == "wire":
+                    if closes_loop(source[1], key):
+                        continue
+                    if source[1] not in observed:
+                        score += 0.6 * max(weight(source[1], other) for other in range(SWEEP_VALUES))
+            options.append((score, value))
+        value = max(options)[1]
+        values[key] = value
+        if value < 3:
+            source = wire_parent(key, value)
+            if source[0] == "wire":
+                parent[key] = source[1]
+                if source[1] not in observed:
+                    observed.add(source[1])
+                    queue.append(source[1])
+    for key in wire_keys():
+        if key not in values:
+            values[key] = rng.choice((3, 4, 5) * 6 + (6, 7))
+    return values, observed
+
+
+def wire_live(values, key):
+    """True where a wire carries a cluster output or user_in rather than a constant."""
+    while values[key] < 3:
+        source = wire_parent(key, values[key])
+        if source[0] != "wire":
+            return source[0] == "in"
+        key = source[1]
+    return values[key] < 6
+
+
+def incoming_key(tile, cluster, side, wire):
+    reached = Builder.neighbour(tile, cluster, side)
+    if reached is None:
+        return None
+    return (reached[0], reached[1], (side + 2) % 4, wire)
+
+
+def sweep_cluster(builder, tile, index, values, swapped):
+    """Parity LUTs that read every live track input, flops and sums that carry them on.
+
+    One flop of each pair copies a live track and the other takes the LUT,
+    the odd flops copying unless swapped. Tracks that stay at 0 would pin
+    LUT inputs, so LUTs take flops in their place and those tracks go to
+    bypass inputs that no flop copies. Some memory slices run as RAM64 or
+    SRL32, written from a flop's enable.
+    """
+    rng = builder.rng
+    config = builder.cluster(tile, index)
+    config.enable = 1
+    config.memory_mode = rng.choice((0, 3, 0, 3, 1, 2))
+    live = []
+    dead = []
+    for source in range(40):
+        side, wire = model.track_of_source(source)
+        key = incoming_key(tile, index, side, wire)
+        if key is not None and wire_live(values, key):
+            live.append(source)
+        elif key is None and side == SOUTH and tile < 4 and index == 0:
+            live.append(source)
+        else:
+            dead.append(source)
+    rng.shuffle(live)
+    rng.shuffle(dead)
+    copied = live[:8]
+    tracks = live[8:]
+    flops = list(range(16))
+    rng.shuffle(flops)
+    copying = 0 if swapped else 1
+    for slice_index, slice_config in enumerate(config.slices):
+        for bypass in range(8):
+            if bypass % 2 == copying and copied:
+                source = copied.pop()
+            elif bypass % 2 != copying and dead:
+                source = dead.pop()
+            else:
+                source = cluster_source(rng.randrange(16))
+            config.xbar[bypass_input(slice_index, bypass)] = source
+        for position in range(4):
+            pins = [flops.pop(), flops.pop()]
+            config.xbar[lut_input(slice_index, position, 1)] = cluster_source(pins[0])
+            config.xbar[lut_input(slice_index, position, 2)] = cluster_source(pins[1])
+            for pin in range(3, 7):
+                if tracks:
+                    source = tracks.pop()
+                else:
+                    source = cluster_source(rng.choice([flop for flop in range(16) if flop not in pins]))
+                config.xbar[lut_input(slice_index, position, pin)] = source
+            slice_config.lut[position] = PARITY ^ (ONES if rng.getrandbits(1) else 0)
+        slice_config.data_select = [rng.choice((1, 2, 3, 3, 3, 3, 3, 3)) if flop % 2 == copying else 0
+                                    for flop in range(8)]
+        slice_config.init = [rng.getrandbits(1) for _ in range(8)]
+        slice_config.out_select = [rng.choice((0, 1, 2, 2, 3, 3)) for _ in range(4)]
+        slice_config.ce_used = int(rng.random() < 0.12)
+        slice_config.sr_used = int(rng.random() < 0.04)
+        slice_config.cin_select = rng.getrandbits(1)
+        for output in (ce_input(slice_index), sr_input(slice_index), cin_input(slice_index)):
+            config.xbar[output] = cluster_source(rng.randrange(16))
+    config.xbar[model.WE_INPUT] = cluster_source(rng.randrange(16))
+
+
+def sweep_array(seed, coverage, swapped=False):
+    builder = new_builder(seed, fill=False)
+    rng = builder.rng
+    values, observed = sweep_routes(rng, coverage)
+    for (tile, cluster, direction, wire), value in values.items():
+        builder.cluster(tile, cluster).sbox[direction][wire] = value
+    for tile in range(N_TILES):
+        for index in range(N_CLUSTERS):
+            sweep_cluster(builder, tile, index, values, swapped)
+
+    # LUT and wide outputs on the switch box can close loops through the
+    # neighbours' crossbars, so those outputs fall back to sums and carries
+    for _ in range(2000):
+        loop = Netlist(builder.array).find_loop()
+        if loop is None:
+            break
+        gates = [node for node in loop if node[0] in ("gate", "comb")]
+        assert gates, "sweep loop without a slice output: %s" % (loop[:8],)
+        _, tile, cluster, slice_index, position = rng.choice(gates)[:5]
+        builder.cluster(tile, cluster).slices[slice_index].out_select[position] = rng.choice((2, 3))
+    model.check_loops(builder.array)
+    return builder.array, values, observed
+
+
+# ==========================================================================
 # Run: logic
 # ==========================================================================
 
 def case_logic():
-    script = Script("logic", watchdog_us=60)
+    script = Script("logic", watchdog_us=400)
     builder = new_builder(101)
     rng = builder.rng
 
@@ -586,6 +790,21 @@ def case_logic():
     script.stop()
     script.idle(4)
     script.read(model.ADDRESS_STATUS, CHAIN_DEPTH << 16)
+
+    script.note("logic: switch-box sweep, every wire through its values with parity LUTs reading every track")
+    coverage = {key: [0] * SWEEP_VALUES for key in wire_keys()}
+    for index in range(SWEEP_CONFIGS):
+        array, values, observed = sweep_array(1100 + index, coverage, swapped=index % 2 == 1)
+        for key in observed:
+            coverage[key][values[key]] += 1
+        script.load_array(array)
+        inputs = random_inputs(rng, SWEEP_CYCLES)
+        script.start(0xFF, inputs)
+        script.wait(len(inputs) - 1)
+        script.stop()
+        script.idle(2)
+    covered = sum(1 for counts in coverage.values() for count in counts if count)
+    print("logic: switch-box sweep observes %d of %d wire values" % (covered, len(coverage) * SWEEP_VALUES))
     script.finish()
 
 
@@ -660,11 +879,96 @@ def case_carry():
 
 
 # ==========================================================================
+# Memory sweep
+# ==========================================================================
+
+# South wires that every cluster's crossbar reads, carried up each column
+COUNTER_WIRES = (0, 3, 6, 9, 12, 15)
+DATA_WIRES = (18, 21, 24, 27)
+CHANNEL_WIRES = COUNTER_WIRES + DATA_WIRES
+
+
+def memory_sweep_array(seed, mode, disabled):
+    """Every memory slice in one mode, written at all 64 addresses from user_in.
+
+    Disabled clusters see the same write enable, data and addresses, so a
+    write there shows in the readback.
+    """
+    builder = new_builder(seed, fill=False)
+    rng = builder.rng
+    for tile in range(N_TILES):
+        for index in range(N_CLUSTERS):
+            config = builder.cluster(tile, index)
+            config.enable = 0 if (tile, index) in disabled else 1
+            config.memory_mode = mode
+            for wire in CHANNEL_WIRES:
+                config.sbox[NORTH][wire] = sbox_wire_value(NORTH, SOUTH)
+            counter = [track_source(SOUTH, wire) for wire in COUNTER_WIRES]
+            data = [track_source(SOUTH, wire) for wire in DATA_WIRES]
+            channel = counter + data
+            rng.shuffle(counter)
+            rng.shuffle(data)
+
+            memory = config.slices[0]
+            memory.lut = [rng.getrandbits(64) for _ in range(4)]
+            memory.out_select = [0, 0, 0, 0]
+            memory.data_select = [rng.choice((0, 1, 3)) for _ in range(8)]
+            memory.init = [rng.getrandbits(1) for _ in range(8)]
+            for pin in range(1, 7):
+                config.xbar[lut_input(0, 3, pin)] = counter[pin - 1]
+            for lut in range(3):
+                for pin, source in enumerate(rng.sample(channel, 6), start=1):
+                    config.xbar[lut_input(0, lut, pin)] = source
+            for lut in range(4):
+                config.xbar[bypass_input(0, 2 * lut)] = data[lut]
+            for bypass in (1, 3, 5, 7):
+                config.xbar[bypass_input(0, bypass)] = rng.choice(channel)
+
+            # write enable from a LUT of two data wires, so it needs no clock
+            driver = config.slices[1]
+            driver.lut = [lut_table(lambda values: values[0] | values[1])] + \
+                [rng.getrandbits(64) for _ in range(3)]
+            driver.out_select = [0, 0, 0, 0]
+            driver.data_select = [rng.randrange(4) for _ in range(8)]
+            driver.init = [rng.getrandbits(1) for _ in range(8)]
+            for lut in range(4):
+                for pin, source in enumerate(rng.sample(channel, 6), start=1):
+                    config.xbar[lut_input(1, lut, pin)] = source
+            config.xbar[lut_input(1, 0, 1)] = data[0]
+            config.xbar[lut_input(1, 0, 2)] = data[1]
+            for bypass in range(8):
+                config.xbar[bypass_input(1, bypass)] = rng.choice(channel)
+            config.xbar[model.WE_INPUT] = cluster_source(comb_output(1, 0))
+            for output in (ce_input(0), sr_input(0), cin_input(0), ce_input(1), sr_input(1), cin_input(1)):
+                config.xbar[output] = rng.choice(channel)
+        if tile < 4:
+            for wire in range(TRACKS):
+                builder.cluster(tile, 0).sbox[SOUTH][wire] = rng.choice((3, 4, 5))
+    model.check_loops(builder.array)
+    return builder.array
+
+
+def memory_sweep_inputs(rng, count, tail=12):
+    """Counting addresses, random data, and a tail with the data wires and so WE low."""
+    inputs = random_inputs(rng, count)
+    for entry in range(count):
+        value = inputs[entry]
+        for column in range(4):
+            address = (entry + 11 * column) % 64
+            for bit, wire in enumerate(COUNTER_WIRES):
+                value = set_bits(value, [32 * column + wire], (address >> bit) & 1)
+            if entry >= count - tail:
+                value = set_bits(value, [32 * column + wire for wire in DATA_WIRES], 0)
+        inputs[entry] = value
+    return inputs
+
+
+# ==========================================================================
 # Run: memory
 # ==========================================================================
 
 def case_memory():
-    script = Script("memory", watchdog_us=60)
+    script = Script("memory", watchdog_us=200)
     builder = new_builder(303)
     rng = builder.rng
 
@@ -753,6 +1057,21 @@ def case_memory():
     script.idle(3)
     script.note("memory: readback of every frame, RAM and SRL contents against the model")
     script.readback()
+
+    script.note("memory: every memory slice as RAM64 and SRL32, and disabled clusters and tiles that must not write")
+    checkered = {(tile, index) for tile in range(N_TILES) for index in range(N_CLUSTERS)
+                 if (tile + index) % 2 == 0}
+    everything = {(tile, index) for tile in range(N_TILES) for index in range(N_CLUSTERS)}
+    for seed, mode, disabled, tile_enable in ((311, 1, checkered, 0xFF), (312, 1, everything - checkered, 0xFF),
+                                              (313, 2, set(), 0x0F), (314, 2, set(), 0xF0)):
+        array = memory_sweep_array(seed, mode, disabled)
+        script.load_array(array)
+        inputs = memory_sweep_inputs(rng, 80)
+        script.start(tile_enable, inputs)
+        script.wait(len(inputs) - 1)
+        script.stop()
+        script.idle(3)
+        script.readback()
     script.finish()
 
 
@@ -918,7 +1237,7 @@ def case_modes():
 
     script.power_up()
     script.note("modes: user_out held at 0 through a full load")
-    script.load_array(array)
+    script.load_array(array, pause=False)
 
     def counter_inputs(count):
         inputs = random_inputs(rng, count, fixed={64: 0})

@@ -14,7 +14,7 @@ module efpga_tb;
 
   localparam int COMMAND_DEPTH = 16384;
   localparam int VECTOR_DEPTH  = 8192;
-  localparam int WORD_DEPTH    = 32768;
+  localparam int WORD_DEPTH    = 65536;
   localparam int TEXT_DEPTH    = 16384;
 
   localparam logic [7:0] OP_END        = 8'h00;
@@ -124,6 +124,11 @@ module efpga_tb;
     end
   end
 
+  // Bulk loads and readbacks may stop the user clock low, since the user
+  // domain is idle in configuration mode and its edges cost most of the
+  // simulation time there. It restarts one cycle after the last transfer.
+  bit user_clock_paused;
+
   initial begin
     user_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", user_period)) begin
@@ -131,6 +136,9 @@ module efpga_tb;
     end
     forever begin
       #(user_period / 2.0) user_clk = ~user_clk;
+      if (!user_clk && user_clock_paused) begin
+        wait (!user_clock_paused);
+      end
     end
   end
 
@@ -529,14 +537,17 @@ module efpga_tb;
         end
 
         OP_LOAD: begin
+          user_clock_paused = mask[0];
           stall_cycles = 0;
           for (int index = 0; index < int'(argument); index++) begin
             transfer(1'b1, ADDRESS_FRAME_DATA, word_memory[int'(data) + index], value, done);
           end
           words_checked += int'(argument);
+          user_clock_paused = 1'b0;
         end
 
         OP_READBACK: begin
+          user_clock_paused = mask[0];
           for (int index = 0; index < int'(argument); index++) begin
             transfer(1'b0, ADDRESS_READBACK_DATA, 32'h0, value, done);
             if (value !== word_memory[int'(data) + index]) begin
@@ -545,6 +556,7 @@ module efpga_tb;
             end
           end
           words_checked += int'(argument);
+          user_clock_paused = 1'b0;
         end
 
         OP_FIGURE: begin

@@ -4,7 +4,8 @@
 # ==========================================================================
 #
 # Usage: tb/run.sh [case ...]
-#   SEED=N seeds the random start state, RANDOM_START=0 starts from zeros.
+#   SEED=N seeds the random start state, RANDOM_START=0 starts from zeros,
+#   TB_BUILD=DIR builds in DIR (default build/tb/verilator).
 
 set -euo pipefail
 
@@ -22,7 +23,7 @@ fi
 seed=${SEED:-1}
 reset_fill=$(( ${RANDOM_START:-1} * 2 ))
 period=0.952
-build=$root/build/tb/verilator
+build=${TB_BUILD:-$root/build/tb/verilator}
 mkdir -p "$build"
 
 # sources and cases
