@@ -16,14 +16,12 @@ puts "detailed route: $violations violations"
 set antenna_violations [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
 puts "detailed route: $antenna_violations antenna violations"
 
-# A route with violations stops the flow here, and its database is kept
-# under another name for the flow check and for inspection
+# A route with violations goes on to the later stages, so that the flow
+# reaches GDS as far as it can; the flow check fails on every violation
+# that the pending list does not name
 if {$violations > 0} {
-  write_db  $build_dir/${stage}_failed.odb
-  write_def $build_dir/${stage}_failed.def
-  error "detailed route: $violations violations left, listed in $drc_report"
+  puts "detailed route: $violations violations left, listed in $drc_report"
 }
 
-file delete $build_dir/${stage}_failed.odb $build_dir/${stage}_failed.def
 write_db  $build_dir/$stage.odb
 write_def $build_dir/$stage.def

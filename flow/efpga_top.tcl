@@ -51,7 +51,9 @@ set array_margin      4.32
 set core_margin       1.08
 
 # With 0.54 um the router left shorts on M3 and M5 beside the tiles'
-# south corners, where cells crowd the pins of the channel's wires
+# south corners, where cells crowd the pins of the channel's wires. At
+# 1.08 um 15 shorts remain at the south corners of the middle channel
+# (R05); 2.16 um overflowed global routing there (R06).
 set macro_halo        1.08
 set strip_utilization 0.45
 set strip_height_min  10.8

@@ -21,9 +21,15 @@ file copy -force $build_dir/$stage.v   $build_dir/final.v
 # Routed timing
 # --------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef  $build_dir/final.spef
+# The extractor refuses a layout with shorts. The timing below then rests
+# on placement estimates, and the report says so.
+if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+  puts "fill: not extracted ($message), so timing uses placement estimates"
+  estimate_parasitics -placement
+} else {
+  write_spef $build_dir/final.spef
+  read_spef  $build_dir/final.spef
+}
 report_design_area
 source flow/report_timing.tcl
 source flow/report_clocks.tcl

@@ -24,11 +24,18 @@ R02    Tile   Placement          -121.5    \-         -7.5     \-        \-     
 R02    Top    Placement          -332.6    \-         24.0     \-        \-     7,838
 R03    Tile   Detailed route     -72.1     -8,439     13.8     0         0      49,117
 R03    Top    Detailed route     -102.7    -11,124    6.2      0         0      6,507
+R04    Tile   Detailed route     -45.3     -142.4     8.0      0         0      \-
+R04    Top    Detailed route     \-        \-         \-       \-        457    \-
+R05    Tile   Detailed route     20.0      0.0        11.3     0         0      43,218
+R05    Top    Detailed route     \-        \-         \-       \-        15     \-
+R06    Top    Global route       \-        \-         \-       failed    \-     \-
+R07    Top    GDS (estimated)    18.0      0.0        9.4      0         15     7,777
 =====  =====  =================  ========  =========  =======  ========  =====  ==========
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
 taps and fill; the top's count excludes the tiles. R01 is at six clusters
-and the later runs at four.
+and the later runs at four. R06 changed only the halo round the tiles and
+has no record of its own (R05 describes it).
 
 2 Records
 =========
@@ -38,3 +45,6 @@ and the later runs at four.
    r01_first_synthesis
    r02_first_placement
    r03_first_route
+   r04_restructured_tile
+   r05_routed_levels
+   r07_top_routed

@@ -17,35 +17,41 @@ The design is **not signed off**. The open items stand in
 
 ## Targets and results
 
-The figures below come from the routed layouts of run R03 (commit
-8d0fe6e, [runs/r03_first_route.rst](runs/r03_first_route.rst)) and from the
-testbench at commit 71ebd6d, unless the row says otherwise. Slacks are at SS
-with extracted parasitics from the flow's own timing; the sign-off timing
-run has not been made yet.
+The figures below come from the routed tile of run R05 and the routed top
+of run R07 ([runs/runs.rst](runs/runs.rst), flow at commit 4a2566e with the
+top's fill stage of the next commit), and from the sign-off command's
+function checks at commit cd8a790. Slacks are the flow's own timing with
+extracted parasitics at the tile; the top's layout has shorts, which the
+extractor refuses, so its slacks use placement estimates. The sign-off
+command's timing run has not been made yet.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| User clock, setup at SS | 0.952 ns, slack >= 0 | tile -72.1 ps, top -102.7 ps | pending |
-| Hold at FF | slack >= 0 | tile 13.8 ps, top 6.2 ps | met |
-| Skew inside a tile | 30 ps | 5.1 ps (SS) | met |
-| Skew between tile clock pins | 40 ps | 27 ps (SS) | met |
-| Port registers from their mean | 47.6 ps | 3.1 ps (SS) | met |
-| Clock slew at registers, TT | 60 ps | 26 ps | met |
-| Tile utilization and shape | 62%, 2:1 | 61.7% at floorplan, 64.7% routed; 77.49 x 154.98 um | met |
-| Channels between tiles | 10 um | 8.05 um (columns), 9.18 um (rows) | met |
-| SLVT share | 32% per level | tile 7.7% | met |
-| Placed cells | about 310,000 | 399,400 (8 x 49,117 + 6,507, taps and fill excluded) | over; see the specification, section 2.1 |
+| User clock, setup at SS | 0.952 ns, slack >= 0 | tile 20.0 ps, top 18.0 ps (estimated) | met in the flow |
+| Hold at FF | slack >= 0 | tile 11.3 ps, top 9.4 ps (estimated) | met in the flow |
+| Skew inside a tile | 30 ps | 7.7 ps (SS), 12.9 ps (FF) | met |
+| Skew between tile clock pins | 40 ps | 57.1 ps (SS), 21.4 ps (FF) | pending |
+| Port registers from their mean | 47.6 ps | 4.4 ps (SS), 8.5 ps (FF) | met |
+| Clock slew at registers | 60 ps at TT | 37.9 ps at SS | met |
+| Tile utilization and shape | 62%, 2:1 | 61.6% at floorplan; 69.12 x 138.24 um | met |
+| Channels between tiles | 10 um | 9.50 um (columns), 8.64 um (rows) | met |
+| SLVT share | 32% per level | tile 4.7%, top 1.5% | met |
+| Placed cells | about 310,000 | 353,500 (8 x 43,218 + 7,777, taps and fill excluded) | over; see the specification, section 2.1 |
 | Configuration stalls | 0 | 0 (`test=workload`) | met |
-| Router violations | 0 | 0 at both levels | met |
+| Router violations | 0 | tile 0, top 15 | pending |
 | Equivalence, last netlist to RTL | proved | both levels proved | met |
-| Mutants caught (top) | 85% and 70% | 77% and 50% | pending |
+| Mutants caught | 85% and 70% | tile 100% and 100%, top 93% and 100% | met |
 | Static IR drop at virus power | 0.8% tile, 1.6% top | not measured yet | open |
 | Idle power over virus power | 15% | not measured yet | open |
 | Sign-off | SIGNOFF PASS at both levels | not run in full yet | open |
 
-The die is 342.74 x 349.38 um, with the tiles in two rows of four above a
+The die is 313.632 x 324.000 um, with the tiles in two rows of four above a
 strip of top logic. The cluster count is 4, set from the first synthesis
-([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)).
+([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). The
+sign-off command's loop check cannot pass on this fabric, for a fault of
+its timer that [signoff/pending](signoff/pending) describes; `make
+check-loops` stands in for it. The known misses of the testbench are listed
+in [doc/verification.rst](doc/verification.rst).
 
 ## Build and test
 
