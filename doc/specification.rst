@@ -530,14 +530,15 @@ M6.
 
 The eight tiles stand in two rows of four, in orientation R0, on a grid of
 whole track and row pitches. The die's width is two margins of 4.32 um,
-four tiles and three column channels of 8.208 um, which gives 309.744 um.
-Its height is the strip with its gap to row 0 (21.6 um with the margins),
-two tiles and a row channel of 8.64 um, which gives 315.36 um (run R04).
+four tiles and three column channels of 9.504 um, which gives 313.632 um.
+Its height is the strip with its gap to row 0 and the margins (38.88 um),
+two tiles and a row channel of 8.64 um, which gives 324.0 um (run R07).
 
 The column channels carry each tile's west and east tracks and the upper
 row's nets from the strip. At 4.2 um global routing overflowed there (434
-nets against 372 tracks), so they were widened to 8 um or more, within the
-10 um limit. The channels hold only repeaters, clock buffers, taps and
+nets against 372 tracks), and at 8.2 um the detailed router left 457
+violations at the mouth of the middle channel, so the channels take 9.5 um,
+within the 10 um limit, and the strip's gap to row 0 one more row step. The channels hold only repeaters, clock buffers, taps and
 ties: new cells that reach no tile pin are kept in the strip.
 
 The top logic lies in the strip along the south edge. The user ports of
