@@ -30,6 +30,7 @@ R05    Tile   Detailed route     20.0      0.0        11.3     0         0      
 R05    Top    Detailed route     \-        \-         \-       \-        15     \-
 R06    Top    Global route       \-        \-         \-       failed    \-     \-
 R07    Top    GDS (estimated)    18.0      0.0        9.4      0         15     7,777
+R08    Top    Reroute (trial)    \-        \-         \-       \-        53     \-
 =====  =====  =================  ========  =========  =======  ========  =====  ==========
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -48,3 +49,4 @@ has no record of its own (R05 describes it).
    r04_restructured_tile
    r05_routed_levels
    r07_top_routed
+   r08_eco_reroute
