@@ -5,7 +5,7 @@
 R08 Reroute of the top's last shorts (failed)
 =============================================
 
-A trial stage read the routed top of R07, removed the wires of the 28 nets
+A trial stage read the routed top of R07, removed the wires of the 29 nets
 that the router's 15 violations name, and ran the detailed router again
 with the rest of the layout in place. The router's passes went between 47
 and 336 violations and ended with 53, all in the same corner of the middle
