@@ -256,3 +256,10 @@ FORCE:
 .PHONY: check
 check:
 	python3 scripts/check.py
+
+# Every level from a clean build to GDS, then the sign-off command on each,
+# the tile first because the top's level check reads its run. Outside CI.
+.PHONY: signoff
+signoff: flow
+	signoff run signoff/$(TILE).toml
+	signoff run signoff/$(TOP).toml

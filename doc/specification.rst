@@ -501,8 +501,9 @@ are timed on ``user_clk``.
 Every flop becomes a scan flop. The tile has eight scan chains: chains 0 to 5
 on ``cfg_clk`` and chains 6 and 7 on ``user_clk``. At the top, chain ``n``
 runs from ``scan_in[n]`` through chain ``n`` of tiles 0 to 7 and the top's
-own flops of that clock to ``scan_out[n]``. In the RTL the scan outputs are
-tied low and the chains are stitched in the flow.
+own flops of that clock to ``scan_out[n]``. In the RTL the tile's scan
+outputs are tied low, the top passes each chain through the tiles, and the
+flow stitches the chains by location.
 
 10 Floorplan
 ============

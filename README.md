@@ -64,7 +64,7 @@ sign-off: only its SIGNOFF PASS signs a level off.
 |---|---|
 | `make check` | The landing checks (the test command): testbench and lock at both levels, mutants, the flow at full size through detailed routing with its checks, early constraint checks, equivalence |
 | `make flow` | Both levels from RTL to GDS, with the tile's hand-off views |
-| `make signoff` | A clean rebuild of every level and the full sign-off run with the project's own scripts |
+| `make signoff` | Both levels to GDS and the full sign-off run at each level; the project's own sign-off scripts (scan shift, four-state run, flat timing) are not written yet |
 | `tb/run.sh` | The testbench's runs in Verilator |
 
 `.ci/run` calls `make check`.
