@@ -31,6 +31,7 @@ R05    Top    Detailed route     \-        \-         \-       \-        15     
 R06    Top    Global route       \-        \-         \-       failed    \-     \-
 R07    Top    GDS (estimated)    18.0      0.0        9.4      0         15     7,777
 R08    Top    Reroute (trial)    \-        \-         \-       \-        53     \-
+R09    Tile   Sign-off (partial) pass      \-         pass     \-        pass   \-
 =====  =====  =================  ========  =========  =======  ========  =====  ==========
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -50,3 +51,4 @@ has no record of its own (R05 describes it).
    r05_routed_levels
    r07_top_routed
    r08_eco_reroute
+   r09_tile_signoff

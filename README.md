@@ -22,8 +22,7 @@ of run R07 ([runs/runs.rst](runs/runs.rst), flow at commit 4a2566e with the
 top's fill stage of the next commit), and from the sign-off command's
 function checks at commit cd8a790. Slacks are the flow's own timing with
 extracted parasitics at the tile; the top's layout has shorts, which the
-extractor refuses, so its slacks use placement estimates. The sign-off
-command's timing run has not been made yet.
+extractor refuses, so its slacks use placement estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -43,7 +42,7 @@ command's timing run has not been made yet.
 | Mutants caught | 85% and 70% | tile 100% and 100%, top 93% and 100% | met |
 | Static IR drop at virus power | 0.8% tile, 1.6% top | not measured yet | open |
 | Idle power over virus power | 15% | not measured yet | open |
-| Sign-off | SIGNOFF PASS at both levels | not run in full yet | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: a first whole run (R09) passed slack at every mode and corner, lvs, drc, routing, equivalence, coverage and mutants, and failed structure, electrical, crossings, power and gatesim; top not run | open |
 
 The die is 313.632 x 324.000 um, with the tiles in two rows of four above a
 strip of top logic. The cluster count is 4, set from the first synthesis
