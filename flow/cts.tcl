@@ -18,6 +18,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Tile clock pins evened out ahead of repair, at the top alone
+if {[info exists tile_clock_delay_cell]} {
+  source flow/balance_tile_clocks.tcl
+  estimate_parasitics -placement
+}
+
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------

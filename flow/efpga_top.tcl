@@ -51,9 +51,10 @@ set array_margin      4.32
 set core_margin       1.08
 
 # With 0.54 um the router left shorts on M3 and M5 beside the tiles'
-# south corners, where cells crowd the pins of the channel's wires. At
-# 1.08 um 15 shorts remain at the south corners of the middle channel
-# (R05); 2.16 um overflowed global routing there (R06).
+# south corners, where cells crowd the pins of the channel's wires, and
+# 2.16 um overflowed global routing at the middle channel (R06). The 15
+# shorts left at 1.08 um came from repair buffers in the channels' mouths,
+# which fence_strip.tcl now keeps in the strip.
 set macro_halo        1.08
 set strip_utilization 0.45
 set strip_height_min  10.8
@@ -121,6 +122,14 @@ set clock_wire_layer M5
 set port_skew_max    47.6
 set setup_margin     0
 set hold_margin      0
+
+# Delay buffers in front of the early tile clock pins at SS. One buffer
+# adds about 38 ps there, so a pin takes one only when it is more than
+# half that early.
+set tile_clock_pin        user_clk
+set tile_clock_delay_cell BUFx4_ASAP7_75t_R
+set tile_clock_tolerance  20
+set tile_clock_rounds     6
 
 # --------------------------------------------------------------------------
 # Routing

@@ -53,6 +53,7 @@ foreach clock [all_clocks] {
     set latencies {}
     set port_latencies {}
     set block_latencies {}
+    set block_lines {}
     set slew_max 0.0
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
@@ -60,6 +61,8 @@ foreach clock [all_clocks] {
         set latency [register_latency $pin $clock $scene]
         if {$latency ne ""} {
           lappend block_latencies $latency
+          lappend block_lines [format "  %-9s %-3s %-24s at %6.1f  slew %5.1f" \
+            $clock_name $scene [get_full_name $pin] $latency [get_property $pin slew_max]]
         }
         continue
       }
@@ -96,9 +99,15 @@ foreach clock [all_clocks] {
       set block_high [tcl::mathfunc::max {*}$block_latencies]
       append line [format "  block pins %d at %6.1f to %6.1f, apart %5.1f" \
         [llength $block_latencies] $block_low $block_high [expr {$block_high - $block_low}]]
+      if {$block_high - $block_low > $clock_max_skew} {
+        append line "  OVER ($clock_max_skew)"
+      }
     }
     puts $channel $line
     puts "clocks: $line"
+    foreach block_line $block_lines {
+      puts $channel $block_line
+    }
   }
 }
 
