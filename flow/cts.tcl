@@ -16,6 +16,9 @@ report_cts -out_file $build_dir/reports/${stage}_cts.rpt
 # Port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {[info exists repair_slew_max]} {
+  set_max_transition $repair_slew_max [current_design]
+}
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

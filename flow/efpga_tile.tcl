@@ -85,6 +85,14 @@ set pdn_m6_offset    1.08
 
 set place_density    0.70
 
+# Every switching port gets a buffer of its own at placement, sign-off's
+# rule for a block's ports
+set port_buffer      BUFx2_ASAP7_75t_R
+
+# Repair aims below Liberty's 320 ps, because routed wires came out up to
+# 0.3 ps over the limit on nets that repair had left at it
+set repair_slew_max  300
+
 # Bands for the clusters cost 140 ps of slack at the first placement of
 # the six-cluster tile (-257 against -117 ps), so the column order is left
 # to the pins. The guides stay available for a later floorplan.

@@ -4,6 +4,10 @@
 
 source flow/open.tcl
 
+if {[info exists repair_slew_max]} {
+  set_max_transition $repair_slew_max [current_design]
+}
+
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set congestion_report $build_dir/reports/${stage}_congestion.rpt
 file delete $congestion_report

@@ -9,6 +9,29 @@ set block [ord::get_db_block]
 # Scan nets and their output buffers join the placement
 global_placement -incremental -density $place_density
 
+# Port buffers. The scan enable and test mode are held by case analysis
+# in the functional modes, and buffer_ports skips such inputs.
+if {[info exists port_buffer]} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  foreach port_name {scan_en test_mode} {
+    insert_buffer -net $port_name -buffer_cell $port_buffer
+  }
+
+  # Later repair removed four of these buffers in the first run, so they
+  # are held
+  foreach port_term [[ord::get_db_block] getBTerms] {
+    foreach load_term [[$port_term getNet] getITerms] {
+      set buffer [$load_term getInst]
+      if {[[$buffer getMaster] getName] eq $port_buffer} {
+        $buffer setDoNotTouch 1
+      }
+    }
+  }
+}
+if {[info exists repair_slew_max]} {
+  set_max_transition $repair_slew_max [current_design]
+}
+
 # Slew, load and fanout. The scan enable is held by case analysis in the
 # functional modes, which hides its loads from repair, so it is freed for
 # the repair and held again after it.

@@ -141,13 +141,46 @@ load_ff    = 3.0
 # side of the OR is gated off and the bits shift in the chain.
 [[crossing]]
 scheme = "other"
-from   = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.truth_table", "gen_cluster*.u_cluster.gen_slice*.u_slice.registered"]
+from   = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.truth_table", "gen_cluster*.u_cluster.gen_slice*.u_slice.registered_inverted"]
 reason = "memory bits take the user clock alone in user mode and cfg_clk alone while the chains shift, so their paths to and from the slice flops and the chain stay within one running clock"
+
+# Track inputs and user_rst reach the memory bits' write data and enables.
+# In config mode the tile's user_rst is high and fabric_live low, which
+# closes the memory gate and selects the chain as the bits' data.
+[[crossing]]
+scheme = "other"
+from   = ["w_in", "e_in", "s_in", "n_in", "user_rst"]
+to     = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.truth_table"]
+modes  = ["config"]
+reason = "in config mode the memory gate is closed and the bits load from the chain on cfg_clk, so track data never reaches them"
 
 [[crossing]]
 scheme = "static"
 from   = ["gen_cluster*.u_cluster.u_xbar.select", "gen_cluster*.u_cluster.u_sbox.select", "gen_cluster*.u_cluster.gen_slice*.u_slice.control", "gen_cluster*.u_cluster.gen_slice[1].u_slice.truth_table", "gen_cluster*.u_cluster.cluster_enable", "gen_cluster*.u_cluster.memory_mode"]
 reason = "configuration bits change only while the top holds every tile's user clock stopped at its root, and stay static through user mode"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+# Fabric routes can close combinational loops in the netlist. Every such
+# loop passes through a gate at one of the four documented break points,
+# which the configuration never leaves conducting around a ring.
+[[allow]]
+what   = "loop"
+names  = ["*.u_sbox_join.u_cell", "*.u_hold_gate.u_cell", "*.u_carry_select.u_cell", "*.u_lut_join.u_cell"]
+reason = "programmable routing forms loops by construction; each passes a break-point gate, and the configuration model refuses a bitstream that closes one"
+
+# ==========================================================================
+# Netlist simulation
+# ==========================================================================
+
+# From a random start the configuration bits can close fabric loops, which
+# never settle with cells of no delay. The break-point gates take a delay,
+# so such a loop runs as a ring until the configuration or fabric_live
+# opens it.
+[sim]
+delay_ps = {"*.u_sbox_join.u_cell" = 20, "*.u_hold_gate.u_cell" = 20, "*.u_carry_select.u_cell" = 20, "*.u_lut_join.u_cell" = 20}
 
 # ==========================================================================
 # Scan
