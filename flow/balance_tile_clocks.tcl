@@ -70,3 +70,129 @@ if {[llength $delay_buffers]} {
   }
 }
 puts "tile clocks: [llength $delay_buffers] delay buffers"
+
+# --------------------------------------------------------------------------
+# Strip registers against the tiles' registers
+# --------------------------------------------------------------------------
+
+# The tree builder balanced the strip's user-clock registers against the
+# tile pins with less than a tile's own insertion delay, which left them
+# over 120 ps ahead of the tiles' registers at SS. Buffers go in front of
+# every branch that holds only strip registers, until their mean arrival
+# lies within the tolerance of the tiles' mean pin arrival plus the
+# tile's insertion delay, which the tile's clock report at this corner
+# gives.
+set scene [lindex $corners 0]
+set tile_report [open $tile_dir/reports/abstract_${scene}_clocks.rpt]
+set tile_insertion ""
+foreach line [split [read $tile_report] "\n"] {
+  regexp "^$tile_clock_pin\\s+$scene\\s.*\\smean\\s+(\[0-9.\]+)" $line -> tile_insertion
+}
+close $tile_report
+if {$tile_insertion eq ""} {
+  error "strip clocks: no $tile_clock_pin insertion at $scene in the tile's clock report"
+}
+
+set strip_registers {}
+foreach pin [all_registers -clock $tile_clock_pin -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match u_tile_* [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    lappend strip_registers [get_full_name $pin]
+  }
+}
+if {![llength $strip_registers]} {
+  error "strip clocks: no strip register on $tile_clock_pin"
+}
+
+# Whether a clock net reaches a clock gate or a tile below it
+proc reaches_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {[$master isSequential]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_gate [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Load pins, net by net, of the branches that hold only strip registers
+proc strip_branches {net} {
+  set branches {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set output_net "NULL"
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set output_net [$output getNet]
+      }
+    }
+    if {[$master isSequential] || $output_net eq "NULL" || ![reaches_gate $output_net]} {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      set branches [concat $branches [strip_branches $output_net]]
+    }
+  }
+  if {[llength $loads]} {
+    lappend branches [list [$net getName] $loads]
+  }
+  return $branches
+}
+
+set strip_buffers {}
+for {set round 0} {$round < $tile_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set pin_sum 0.0
+  foreach pin $pins {
+    set pin_sum [expr {$pin_sum + [tile_pin_arrival [get_pins $pin] $tile_clock_pin $scene]}]
+  }
+  set target [expr {$pin_sum / [llength $pins] + $tile_insertion}]
+  set strip_sum 0.0
+  foreach pin $strip_registers {
+    set strip_sum [expr {$strip_sum + [tile_pin_arrival [get_pins $pin] $tile_clock_pin $scene]}]
+  }
+  set strip_mean [expr {$strip_sum / [llength $strip_registers]}]
+  puts [format "strip clocks: round %d, strip registers at %.1f ps, tile registers at %.1f ps (%s)" \
+    $round $strip_mean $target $scene]
+  if {$target - $strip_mean <= $tile_clock_tolerance} {
+    break
+  }
+
+  set root_net [[$block findBTerm $tile_clock_pin] getNet]
+  foreach branch [strip_branches $root_net] {
+    lassign $branch net_name loads
+    set first [$block findITerm [lindex $loads 0]]
+    lassign [$first getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $tile_clock_delay_cell -load_pins [get_pins $loads] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name strip_clock_delay -net_name strip_clock_delay]
+    lappend strip_buffers $buffer
+  }
+}
+if {[llength $strip_buffers]} {
+  source flow/fence_strip.tcl
+  detailed_placement
+  foreach buffer $strip_buffers {
+    [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+  }
+}
+puts "strip clocks: [llength $strip_buffers] delay buffers"

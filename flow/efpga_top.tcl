@@ -97,6 +97,10 @@ set pdn_rail_width      0.018
 
 set place_density    0.55
 
+# Port buffers and the slew aim of repair, as in the tile
+set port_buffer      BUFx2_ASAP7_75t_R
+set repair_slew_max  300
+
 # Path classes for the timing report: name, then from, through and to
 # as queries ({} for any)
 set timing_classes {

@@ -20,7 +20,11 @@ if {[info exists port_buffer]} {
   # Later repair removed four of these buffers in the first run, so they
   # are held
   foreach port_term [[ord::get_db_block] getBTerms] {
-    foreach load_term [[$port_term getNet] getITerms] {
+    set port_net [$port_term getNet]
+    if {$port_net eq "NULL" || [$port_term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach load_term [$port_net getITerms] {
       set buffer [$load_term getInst]
       if {[[$buffer getMaster] getName] eq $port_buffer} {
         $buffer setDoNotTouch 1
