@@ -73,7 +73,7 @@ timed = /usr/bin/time -f "wall %e s peak %M kB" -o $(1).time
 # The last checkpoint that a level reached
 last_stage = $(basename $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb))))
 
-ROUTE_SCRIPTS := flow/report_timing.tcl flow/report_clocks.tcl flow/fence_strip.tcl
+ROUTE_SCRIPTS := flow/report_timing.tcl flow/report_clocks.tcl flow/fence_strip.tcl flow/port_buffers.tcl
 
 # --------------------------------------------------------------------------
 # Tile
@@ -100,7 +100,7 @@ $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_2_scan_swap,flow/scan_swap.tcl,Sca
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),2_3_pdn,flow/pdn.tcl,Power grid,$(TILE_DIR)/2_2_scan_swap.odb,$(TILE_SDC)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_1_global_place,flow/global_place.tcl,Placement,$(TILE_DIR)/2_3_pdn.odb,$(TILE_SDC)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TILE_DIR)/3_1_global_place.odb,$(TILE_SDC)))
-$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_3_place,flow/place.tcl,Placement,$(TILE_DIR)/3_2_scan_stitch.odb,$(TILE_SDC),flow/report_timing.tcl flow/fence_strip.tcl))
+$(eval $(call pnr_stage,$(TILE_DIR),$(TILE),3_3_place,flow/place.tcl,Placement,$(TILE_DIR)/3_2_scan_stitch.odb,$(TILE_SDC),flow/report_timing.tcl flow/fence_strip.tcl flow/port_buffers.tcl))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),4_1_cts,flow/cts.tcl,Clock tree,$(TILE_DIR)/3_3_place.odb,$(TILE_SDC),$(ROUTE_SCRIPTS)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),5_1_global_route,flow/global_route.tcl,Routing,$(TILE_DIR)/4_1_cts.odb,$(TILE_SDC),$(ROUTE_SCRIPTS)))
 $(eval $(call pnr_stage,$(TILE_DIR),$(TILE),5_2_detailed_route,flow/detailed_route.tcl,Routing,$(TILE_DIR)/5_1_global_route.odb,$(TILE_SDC)))
@@ -149,7 +149,7 @@ $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_2_scan_swap,flow/scan_swap.tcl,Scan,
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),2_3_pdn,flow/pdn.tcl,Power grid,$(TOP_DIR)/2_2_scan_swap.odb,$(TOP_SDC),$(TILE_VIEWS)))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_1_global_place,flow/global_place.tcl,Placement,$(TOP_DIR)/2_3_pdn.odb,$(TOP_SDC),$(TILE_VIEWS)))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_2_scan_stitch,flow/scan_stitch.tcl,Scan,$(TOP_DIR)/3_1_global_place.odb,$(TOP_SDC),$(TILE_VIEWS)))
-$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_3_place,flow/place.tcl,Placement,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC),$(TILE_VIEWS) flow/report_timing.tcl flow/fence_strip.tcl))
+$(eval $(call pnr_stage,$(TOP_DIR),$(TOP),3_3_place,flow/place.tcl,Placement,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC),$(TILE_VIEWS) flow/report_timing.tcl flow/fence_strip.tcl flow/port_buffers.tcl))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),4_1_cts,flow/cts.tcl,Clock tree,$(TOP_DIR)/3_3_place.odb,$(TOP_SDC),$(TILE_VIEWS) $(ROUTE_SCRIPTS) flow/balance_tile_clocks.tcl $(TILE_DIR)/reports/abstract_SS_clocks.rpt))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),5_1_global_route,flow/global_route.tcl,Routing,$(TOP_DIR)/4_1_cts.odb,$(TOP_SDC),$(TILE_VIEWS) $(ROUTE_SCRIPTS)))
 $(eval $(call pnr_stage,$(TOP_DIR),$(TOP),5_2_detailed_route,flow/detailed_route.tcl,Routing,$(TOP_DIR)/5_1_global_route.odb,$(TOP_SDC),$(TILE_VIEWS)))

@@ -88,6 +88,7 @@ set place_density    0.70
 # Every switching port gets a buffer of its own at placement, sign-off's
 # rule for a block's ports
 set port_buffer      BUFx2_ASAP7_75t_R
+set port_buffer_skip {user_clk cfg_clk}
 
 # Repair aims below Liberty's 320 ps, because routed wires came out up to
 # 0.3 ps over the limit on nets that repair had left at it

@@ -99,6 +99,7 @@ set place_density    0.55
 
 # Port buffers and the slew aim of repair, as in the tile
 set port_buffer      BUFx2_ASAP7_75t_R
+set port_buffer_skip {user_clk cfg_clk}
 set repair_slew_max  300
 
 # Path classes for the timing report: name, then from, through and to

@@ -26,6 +26,9 @@ if {$route_repair_design} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_buffer]} {
+  source flow/port_buffers.tcl
+}
 
 # Cells that repair moved or added are legalized and rerouted
 global_route -start_incremental

@@ -9,28 +9,9 @@ set block [ord::get_db_block]
 # Scan nets and their output buffers join the placement
 global_placement -incremental -density $place_density
 
-# Port buffers. The scan enable and test mode are held by case analysis
-# in the functional modes, and buffer_ports skips such inputs.
+# Port buffers
 if {[info exists port_buffer]} {
-  buffer_ports -inputs -outputs -buffer_cell $port_buffer
-  foreach port_name {scan_en test_mode} {
-    insert_buffer -net $port_name -buffer_cell $port_buffer
-  }
-
-  # Later repair removed four of these buffers in the first run, so they
-  # are held
-  foreach port_term [[ord::get_db_block] getBTerms] {
-    set port_net [$port_term getNet]
-    if {$port_net eq "NULL" || [$port_term getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach load_term [$port_net getITerms] {
-      set buffer [$load_term getInst]
-      if {[[$buffer getMaster] getName] eq $port_buffer} {
-        $buffer setDoNotTouch 1
-      }
-    }
-  }
+  source flow/port_buffers.tcl
 }
 if {[info exists repair_slew_max]} {
   set_max_transition $repair_slew_max [current_design]
