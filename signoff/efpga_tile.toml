@@ -163,24 +163,25 @@ reason = "configuration bits change only while the top holds every tile's user c
 # Structure
 # ==========================================================================
 
-# Fabric routes can close combinational loops in the netlist. Every such
-# loop passes through a gate at one of the four documented break points,
-# which the configuration never leaves conducting around a ring.
+# Fabric routes can close combinational loops in the netlist. Every loop
+# inside a tile passes through a hold gate (break point 2), since with the
+# hold gates cut the timer finds none.
 [[allow]]
 what   = "loop"
-names  = ["*.u_sbox_join.u_cell", "*.u_hold_gate.u_cell", "*.u_carry_select.u_cell", "*.u_lut_join.u_cell"]
-reason = "programmable routing forms loops by construction; each passes a break-point gate, and the configuration model refuses a bitstream that closes one"
+names  = ["*.u_hold_gate.u_cell"]
+reason = "programmable routing forms loops by construction; each passes a hold gate, and the configuration model refuses a bitstream that closes one"
 
 # ==========================================================================
 # Netlist simulation
 # ==========================================================================
 
 # From a random start the configuration bits can close fabric loops, which
-# never settle with cells of no delay. The break-point gates take a delay,
-# so such a loop runs as a ring until the configuration or fabric_live
-# opens it.
+# never settle with cells of no delay. Each loop in a tile passes a hold
+# gate and each ring across tiles an edge gate, so these take a delay, and
+# such a loop runs as a ring until the configuration or fabric_live opens
+# it.
 [sim]
-delay_ps = {"*.u_sbox_join.u_cell" = 20, "*.u_hold_gate.u_cell" = 20, "*.u_carry_select.u_cell" = 20, "*.u_lut_join.u_cell" = 20}
+delay_ps = {"*.u_hold_gate.u_cell" = 20, "*.u_east_gate.u_cell" = 20, "*.u_west_gate.u_cell" = 20}
 
 # ==========================================================================
 # Scan
