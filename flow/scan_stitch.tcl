@@ -130,7 +130,10 @@ foreach clock {cfg_clk user_clk} {
     if {$head eq "NULL"} {
       set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
     } else {
+      # The old net keeps driving the chain's head, under a name that no
+      # longer reads as the port's
       $out_bterm disconnect
+      $out_net rename "scan_head_$chain"
       set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
       $out_bterm connect $out_net
     }
