@@ -241,6 +241,36 @@ doc-images: $(TILE_DIR)/6_1_fill.odb $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE=doc/images/$(TOP).png PICTURE_PIXELS=560 \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/doc_picture.log 2>&1
 
+# --------------------------------------------------------------------------
+# Flat timing
+# --------------------------------------------------------------------------
+
+# The whole array with the tiles' routed netlists, one session a mode and
+# corner. Without an extracted SPEF of the top, or with
+# FLAT_ESTIMATE_TOP=1, a first session estimates the top's nets.
+FLAT_DIR          ?= $(BUILD_ROOT)/flat
+FLAT_MODES        := user config shift
+FLAT_CORNERS      := SS FF
+FLAT_ESTIMATE_TOP ?=
+FLAT_ENV           = TILE_DIR=$(TILE_DIR) TOP_DIR=$(TOP_DIR) BUILD_DIR=$(FLAT_DIR) FLAT_ESTIMATE_TOP=$(FLAT_ESTIMATE_TOP)
+
+.PHONY: flat-timing
+flat-timing: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/flat_timing.tcl scripts/flat_timing.py
+	@mkdir -p $(FLAT_DIR)/logs
+	@status=0; \
+	if [ ! -f $(TOP_DIR)/final.spef ] || [ "$(FLAT_ESTIMATE_TOP)" = 1 ]; then \
+	  $(FLAT_ENV) FLAT_STEP=estimate CORNER=SS $(call timed,$(FLAT_DIR)/logs/flat_estimate) \
+	    $(PNR) $(FLAT_DIR)/logs/flat_estimate.log flow/flat_timing.tcl > /dev/null || status=1; \
+	fi; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(FLAT_ENV) SIGNOFF_MODE=$$mode CORNER=$$corner $(call timed,$(FLAT_DIR)/logs/flat_$${mode}_$${corner}) \
+	      $(PNR) $(FLAT_DIR)/logs/flat_$${mode}_$${corner}.log flow/flat_timing.tcl > /dev/null || status=1; \
+	  done; \
+	done; \
+	python3 scripts/flat_timing.py $(FLAT_DIR) || status=1; \
+	exit $$status
+
 clean-tile:
 	rm -rf $(TILE_DIR)
 
@@ -261,5 +291,8 @@ check:
 # the tile first because the top's level check reads its run. Outside CI.
 .PHONY: signoff
 signoff: flow
-	signoff run signoff/$(TILE).toml
-	signoff run signoff/$(TOP).toml
+	@status=0; \
+	signoff run signoff/$(TILE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status

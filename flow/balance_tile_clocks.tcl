@@ -173,7 +173,7 @@ for {set round 0} {$round < $tile_clock_rounds} {incr round} {
   set strip_mean [expr {$strip_sum / [llength $strip_registers]}]
   puts [format "strip clocks: round %d, strip registers at %.1f ps, tile registers at %.1f ps (%s)" \
     $round $strip_mean $target $scene]
-  if {$target - $strip_mean <= $tile_clock_tolerance} {
+  if {$target - $strip_mean <= $strip_clock_tolerance} {
     break
   }
 

@@ -136,6 +136,11 @@ set tile_clock_delay_cell BUFx4_ASAP7_75t_R
 set tile_clock_tolerance  20
 set tile_clock_rounds     6
 
+# The strip's registers end nearer the tiles' registers than the tile pins
+# end to each other, because flat timing adds on-chip variation on the
+# whole insertion: at 20 ps they ended 51 ps early after routing (R14)
+set strip_clock_tolerance 10
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
