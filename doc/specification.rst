@@ -539,8 +539,12 @@ The column channels carry each tile's west and east tracks and the upper
 row's nets from the strip. At 4.2 um global routing overflowed there (434
 nets against 372 tracks), and at 8.2 um the detailed router left 457
 violations at the mouth of the middle channel, so the channels take 9.5 um,
-within the 10 um limit, and the strip's gap to row 0 one more row step. The channels hold only repeaters, clock buffers, taps and
-ties: new cells that reach no tile pin are kept in the strip.
+within the 10 um limit, and the strip's gap to row 0 one more row step.
+The channels hold only repeaters, clock buffers, taps and ties. A repair
+buffer stays outside the strip only where its tree joins tiles alone or
+reaches the upper row, and every other buffer is kept in the strip: in the
+channels' mouths such buffers had drawn 453 nets through the middle
+channel's mouth, where the router left 15 shorts (run R11).
 
 The top logic lies in the strip along the south edge. The user ports of
 tile ``t`` stand under that tile, and the register port, clocks and test
@@ -562,6 +566,14 @@ Inside a tile                              30 ps
 Between tile clock pins, after insertion   40 ps
 On-chip variation on unshared insertion    50 ps
 =========================================  =======
+
+After the tree, a delay buffer is placed in front of each tile clock pin
+that arrives more than 20 ps before the latest at SS, for up to six rounds,
+since the tree builder balances each tile's gated branch only by the depth
+of its gate (run R12). Delay buffers in front of the branches that hold
+only strip registers then bring those registers to within 20 ps of the
+tiles' mean pin arrival plus the tile's own insertion delay at SS, which
+the tile's clock report gives (run R14).
 
 A tile's registers on port paths lie within 47.6 ps (5% of the period) of
 their mean arrival. The clock trees are built with bounded skew and a slew

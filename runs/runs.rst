@@ -32,10 +32,17 @@ R06    Top    Global route       \-        \-         \-       failed    \-     
 R07    Top    GDS (estimated)    18.0      0.0        9.4      0         15     7,777
 R08    Top    Reroute (trial)    \-        \-         \-       \-        53     \-
 R09    Tile   Sign-off (partial) pass      \-         pass     \-        pass   \-
+R10    Tile   Sign-off (stopped) pass      \-         pass     \-        pass   \-
+R11    Top    GDS                39.1      0.0        9.3      0         0      \-
+R12    Top    GDS                \-        \-         \-       0         \-     \-
+R13    Top    GDS                45.0      0.0        7.1      0         0      7,872
+R14    Tile   GDS                4.8       0.0        10.3     0         0      44,427
+R14    Top    GDS                4.8       0.0        6.8      0         0      6,945
 =====  =====  =================  ========  =========  =======  ========  =====  ==========
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
-taps and fill; the top's count excludes the tiles. R01 is at six clusters
+taps and fill; the top's count excludes the tiles. From R11 on, the top's
+slacks come from extracted parasitics. R01 is at six clusters
 and the later runs at four. R06 changed only the halo round the tiles and
 has no record of its own (R05 describes it).
 
@@ -52,3 +59,8 @@ has no record of its own (R05 describes it).
    r07_top_routed
    r08_eco_reroute
    r09_tile_signoff
+   r10_tile_signoff
+   r11_top_fence
+   r12_tile_clock_pins
+   r13_top_balanced
+   r14_port_buffers

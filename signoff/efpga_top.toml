@@ -79,10 +79,17 @@ reason = "the memory bits at the far end of each chain run on the user clock in 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_iob.input_register", "user_rst_n", "u_clk_root.live"]
-to     = ["u_tile_*.s_in", "u_tile_*.fabric_live"]
+from   = ["u_iob.input_register"]
+to     = ["u_tile_*.s_in"]
 modes  = ["config"]
 reason = "the live flag is low through config mode, so fabric_live holds each tile's memory bits on the chain and no track input reaches a register on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clk_root.user_rst"]
+to     = ["u_tile_*.user_rst"]
+modes  = ["config"]
+reason = "user_rst is high whenever the live flag is low, which holds through config mode, so the memory bits of every tile see it constant while they shift on cfg_clk"
 
 [[crossing]]
 scheme = "other"
