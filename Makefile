@@ -271,6 +271,21 @@ flat-timing: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/flat_timing.tcl scr
 	python3 scripts/flat_timing.py $(FLAT_DIR) || status=1; \
 	exit $$status
 
+# --------------------------------------------------------------------------
+# Scan shift and four-state runs
+# --------------------------------------------------------------------------
+
+.PHONY: scan-shift four-state
+
+# Every chain of both routed netlists flushed in shift mode
+scan-shift: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	SCAN_BUILD=$(BUILD_ROOT)/scan_shift tools/scan_shift.sh tile top
+
+# The testbench runs in four states, on the RTL and on both routed netlists
+four-state: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	TB_BUILD=$(BUILD_ROOT)/tb/poppy JOBS=4 tools/bench_poppy.sh
+	TB_BUILD=$(BUILD_ROOT)/tb/poppy_netlist JOBS=4 NETLIST=1 tools/bench_poppy.sh
+
 clean-tile:
 	rm -rf $(TILE_DIR)
 
@@ -295,4 +310,6 @@ signoff: flow
 	signoff run signoff/$(TILE).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status

@@ -102,6 +102,9 @@ module efpga_tb;
   int    stall_cycles;
   int    cfg_cycles;
 
+  bit                 outputs_settled;
+  logic [N_TILES-1:0] tiles_started;
+
   task automatic fail(input string message);
     errors++;
     if (reported < 20) begin
@@ -498,6 +501,7 @@ module efpga_tb;
           @(posedge cfg_clk);
           cfg_cycles++;
           reset_asserted = 1'b0;
+          outputs_settled = 1'b1;
           #1.0;
         end
 
@@ -510,6 +514,7 @@ module efpga_tb;
           stream_count = int'(mask);
           arm = ARM_STREAM;
           transfer(1'b1, ADDRESS_CONTROL, data, value, done);
+          tiles_started |= data[15:8];
         end
 
         OP_STOP: begin
@@ -575,6 +580,35 @@ module efpga_tb;
           finish_run();
         end
       endcase
+    end
+  end
+
+  // ========================================================================
+  // Unknown outputs
+  // ========================================================================
+
+  // From the end of the power-up reset the register port may never be x or
+  // z, in reset or out of it, and user_out only where the tiles behind it
+  // are known. Only a four-state simulator can fail this check.
+  //
+  // A tile whose user clock has never run keeps the power-up state of its
+  // slice flops, so user_out is exempt in user mode until every tile has
+  // run once. scan_out is left out: in a netlist it is the last register of
+  // its chain, such as a readback buffer word that holds the chains'
+  // power-up contents, and it is judged in the scan shift simulation.
+  initial begin
+    tiles_started = '0;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (outputs_settled && $isunknown({reg_ack, reg_rdata})) begin
+      fail($sformatf("unknown output: reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+    end
+  end
+
+  always @(negedge user_clk) begin
+    if (outputs_settled && (user_phase == PHASE_ZERO || tiles_started == '1) && $isunknown(user_out)) begin
+      fail($sformatf("unknown output: user_out %h", user_out));
     end
   end
 
