@@ -152,8 +152,8 @@ if {$sdc_mode ne "shift"} {
 # The user-mode request and the tile enables cross to the mode register,
 # and in config mode the shifting switch-box bits reach the output
 # registers, which load 0 while the live flag is low. These are bounded to
-# one user cycle.
-set user_cycle 952.0
+# one user cycle, which in shift mode is the 10 ns shift cycle.
+set user_cycle $user_period
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks user_clk] $user_cycle
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks user_clk]
 
@@ -162,7 +162,7 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks user_clk]
 # readback buffers and reg_rdata, and fabric_live reaches the memory bits'
 # data select, but the controller reads frames and shifts only in config
 # mode, with the user clocks stopped. These are bounded to one
-# configuration cycle.
-set cfg_cycle 4000.0
+# configuration cycle, the shift cycle in shift mode.
+set cfg_cycle $cfg_period
 set_max_delay -ignore_clock_latency -from [get_clocks user_clk] -to [get_clocks cfg_clk] $cfg_cycle
 set_false_path -hold -from [get_clocks user_clk] -to [get_clocks cfg_clk]

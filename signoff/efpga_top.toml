@@ -97,16 +97,6 @@ from   = ["scan_in"]
 reason = "the scan inputs carry no data in the functional modes, where scan_en is held low"
 
 # ==========================================================================
-# Netlist simulation
-# ==========================================================================
-
-# The tiles run as RTL here. From a random start their configuration bits
-# can close fabric loops, which never settle with cells of no delay, so the
-# AND2 cells of the hold and edge gates take 20 ps.
-[sim]
-models = ["tb/loop_cells.sv"]
-
-# ==========================================================================
 # Scan
 # ==========================================================================
 
