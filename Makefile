@@ -130,6 +130,10 @@ $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
 
 abstract-tile: $(TILE_VIEWS)
 
+# The slow corner's view session also writes the tile's clock report
+$(TILE_DIR)/reports/abstract_SS_clocks.rpt: $(TILE_DIR)/$(TILE)_SS.lib
+	@test -f $@
+
 # --------------------------------------------------------------------------
 # Top
 # --------------------------------------------------------------------------
