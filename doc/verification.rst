@@ -57,36 +57,81 @@ the runs took five times as long.
 =========
 
 The results of the sign-off command's function checks are given in the
-following table (commit cd8a790).
+following table (tile: run R15, top: run R16).
 
-=====================================  ==============  ================
-Check                                  Tile            Top
-=====================================  ==============  ================
-Lock, design and bench                 pass            pass
-Mutants, all modules (bar 85%)         30 of 30        28 of 30
-Mutants, control logic (bar 70%)       20 of 20        20 of 20
-Coverage                               not run         not run
-Gate-level simulation                  not run         not run
-=====================================  ==============  ================
+=====================================  ==================  ==================
+Check                                  Tile                Top
+=====================================  ==================  ==================
+Lock, design and bench                 pass                pass
+Mutants, all modules (bar 85%)         100%                93.3%
+Mutants, control logic (bar 70%)       100%                100%
+Coverage (90% lines and branches)      pass                pass
+Gate-level simulation                  11 of 18 (open)     18 of 18
+=====================================  ==================  ==================
 
-The configuration load has no stall cycle, and the nine runs take about 25
-to 31 s together.
+The configuration load has no stall cycle. Without netlist models the nine
+runs take about 27 s together in Verilator.
 
-3 Known misses
+3 Project checks
+================
+
+The project's own checks cover what the sign-off command does not. Their
+results on the layouts of run R14 are given in the following table. The
+scan shift and four-state runs used the top of R14 before its strip
+registers took the 10 ps tolerance, which added one clock buffer and
+changed no chain.
+
+========================================  ===============================================================
+Check                                     Result
+========================================  ===============================================================
+Scan shift (``make scan-shift``)          Every chain of the tile and of the top flushed with zeros, a
+                                          marker, 0101, 0011 and a random section at 10 ns; lengths and
+                                          polarity as the netlist gives (tile 933 or 934 flops on chains
+                                          0 to 5 and 96 on 6 and 7; top 7,557 to 7,565 and 903); no wrong
+                                          bit; ``fabric_live`` and every ``e_out`` and ``w_out`` bit at 0
+                                          while ``test_mode`` is high
+Four-state runs (``make four-state``)     Nine of nine on the RTL and on the routed netlists, with no
+                                          unknown ``reg_ack`` or ``reg_rdata`` after the power-up reset
+                                          and no unknown ``user_out`` once every tile has run
+Flat timing (``make flat-timing``)        Setup 6.5 ps (SS), hold 8.1 ps (FF); skew across all
+                                          user-clock registers 133.4 ps at SS against 120 ps (miss),
+                                          73.8 ps at FF; shortest hop through a switch box 203.4 ps at SS
+                                          and 103.8 ps at FF, longer than the skew plus 8 ps
+Loop check (``make check-loops``)         The break points cut every loop; the hold gates alone do too
+Equivalence (``make equivalence``)        Both levels' last netlists proved equal to the RTL
+========================================  ===============================================================
+
+Each check was seen to fail on a bad input: for the scan shift a cut chain
+link, flops swapped between chains, an open memory clock gate and a stuck
+edge gate; for the four-state runs an RTL copy with one register's reset
+removed; for the flat timing a missing tile SPEF, a damaged report and a
+tighter skew limit.
+
+``reg_ack`` and ``reg_rdata`` count as the control outputs. ``user_out`` is
+exempt in user mode until every tile has run once, because a tile whose
+user clock has never run keeps the power-up state of its slice flops.
+``scan_out`` is judged by the scan shift simulation only, since in a
+netlist it is the last register of its chain.
+
+4 Known misses
 ==============
 
-The following weaknesses are known and have no test yet.
+The following weaknesses are known and have no test in the sign-off
+command's runs.
 
 * The ``fabric_live`` input of the hold gates, the edge gates and the memory
   write gate is low only while ``user_rst`` is high and the output registers
   are cleared, so a gate stuck open never shows in a functional run. One
-  such mutant survives at the top (an east edge gate of ``u_tile_5``). It
-  would show only with ``test_mode`` high, in the scan shift simulation.
+  such mutant survives at the top (an east edge gate of ``u_tile_5``). The
+  scan shift simulation catches the same fault in a netlist built with it,
+  but it does not run on the mutants.
 * One crossbar input of one output stuck at 1 survives, because each output
   selects one of 64 sources in each bitstream and the runs cannot afford
   every pair.
 * A mutant of one carry-lookahead term cannot be caught: where the term
   would matter, the carry is already 1 through the other input.
-
-The scan shift simulation, the four-state run of the netlist, flat timing
-across the hierarchy, the IR drop and the idle ratio are not yet measured.
+* The hold gates inside a tile are covered by the scan shift only through
+  ``fabric_live`` at the tile pin. Capture mode and the crossings between
+  the clocks in shift mode are not simulated.
+* The idle ratio is not measured: the sign-off command gives power over
+  the virus window only.

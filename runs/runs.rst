@@ -16,33 +16,37 @@ estimated parasitics.
 
 The runs are listed in the following table.
 
-=====  =====  =================  ========  =========  =======  ========  =====  ==========
-Run    Level  Stage reached      WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Cells
-=====  =====  =================  ========  =========  =======  ========  =====  ==========
-R01    Tile   Synthesis          \-        \-         \-       \-        \-     67,825
-R02    Tile   Placement          -121.5    \-         -7.5     \-        \-     48,794
-R02    Top    Placement          -332.6    \-         24.0     \-        \-     7,838
-R03    Tile   Detailed route     -72.1     -8,439     13.8     0         0      49,117
-R03    Top    Detailed route     -102.7    -11,124    6.2      0         0      6,507
-R04    Tile   Detailed route     -45.3     -142.4     8.0      0         0      \-
-R04    Top    Detailed route     \-        \-         \-       \-        457    \-
-R05    Tile   Detailed route     20.0      0.0        11.3     0         0      43,218
-R05    Top    Detailed route     \-        \-         \-       \-        15     \-
-R06    Top    Global route       \-        \-         \-       failed    \-     \-
-R07    Top    GDS (estimated)    18.0      0.0        9.4      0         15     7,777
-R08    Top    Reroute (trial)    \-        \-         \-       \-        53     \-
-R09    Tile   Sign-off (partial) pass      \-         pass     \-        pass   \-
-R10    Tile   Sign-off (stopped) pass      \-         pass     \-        pass   \-
-R11    Top    GDS                39.1      0.0        9.3      0         0      \-
-R12    Top    GDS                \-        \-         \-       0         \-     \-
-R13    Top    GDS                45.0      0.0        7.1      0         0      7,872
-R14    Tile   GDS                4.8       0.0        10.3     0         0      44,427
-R14    Top    GDS                4.8       0.0        6.8      0         0      6,945
-=====  =====  =================  ========  =========  =======  ========  =====  ==========
+===  =====  ==================  ========  ========  ====  ========  ======  ======
+Run  Level  Stage reached       WNS (ps)  TNS (ps)  Hold  Overflow  DRC     Cells
+===  =====  ==================  ========  ========  ====  ========  ======  ======
+R01  Tile   Synthesis           \-        \-        \-    \-        \-      67,825
+R02  Tile   Placement           -121.5    \-        -7.5  \-        \-      48,794
+R02  Top    Placement           -332.6    \-        24.0  \-        \-      7,838
+R03  Tile   Detailed route      -72.1     -8,439    13.8  0         0       49,117
+R03  Top    Detailed route      -102.7    -11,124   6.2   0         0       6,507
+R04  Tile   Detailed route      -45.3     -142.4    8.0   0         0       \-
+R04  Top    Detailed route      \-        \-        \-    \-        457     \-
+R05  Tile   Detailed route      20.0      0.0       11.3  0         0       43,218
+R05  Top    Detailed route      \-        \-        \-    \-        15      \-
+R06  Top    Global route        \-        \-        \-    failed    \-      \-
+R07  Top    GDS (estimated)     18.0      0.0       9.4   0         15      7,777
+R08  Top    Reroute (trial)     \-        \-        \-    \-        53      \-
+R09  Tile   Sign-off (partial)  pass      \-        pass  \-        pass    \-
+R10  Tile   Sign-off (stopped)  pass      \-        pass  \-        pass    \-
+R11  Top    GDS                 39.1      0.0       9.3   0         0       \-
+R12  Top    GDS                 \-        \-        \-    0         \-      \-
+R13  Top    GDS                 45.0      0.0       7.1   0         0       7,872
+R14  Tile   GDS                 4.8       0.0       10.3  0         0       44,427
+R14  Top    GDS                 4.8       0.0       6.8   0         0       6,945
+R15  Tile   Sign-off            8.5       \-        6.9   \-        0       44,427
+R16  Top    Sign-off            11.9      \-        7.7   \-        30,536  6,945
+===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
 taps and fill; the top's count excludes the tiles. From R11 on, the top's
-slacks come from extracted parasitics. R01 is at six clusters
+slacks come from extracted parasitics. The sign-off runs give the command's
+own worst slack over every mode and corner, and write their figures to
+``runs/signoff.csv`` (``signoff run --record``). R01 is at six clusters
 and the later runs at four. R06 changed only the halo round the tiles and
 has no record of its own (R05 describes it).
 
@@ -64,3 +68,5 @@ has no record of its own (R05 describes it).
    r12_tile_clock_pins
    r13_top_balanced
    r14_port_buffers
+   r15_tile_signoff
+   r16_top_signoff

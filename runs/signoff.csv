@@ -1,0 +1,34 @@
+name,figure,value
+efpga_tile,bench_cfg_stall_cycles,0
+efpga_tile,bench_cycles,1952
+efpga_tile,bench_idle_end_ns,11915.3
+efpga_tile,bench_idle_start_ns,5683.3
+efpga_tile,bench_virus_end_ns,7775.3
+efpga_tile,bench_virus_start_ns,5691.3
+efpga_tile,cell_area_um2,5959.59
+efpga_tile,core_area_um2,9111.92
+efpga_tile,die_area_um2,9555.15
+efpga_tile,hold_slack_ns,0.006893
+efpga_tile,period_ns,0.952
+efpga_tile,setup_slack_ns,0.008476
+efpga_tile,synth_cells,41197
+efpga_tile,wire_length_um,228739
+efpga_top,bench_cfg_stall_cycles,0
+efpga_top,bench_cycles,1952
+efpga_top,bench_idle_end_ns,11915.3
+efpga_top,bench_idle_start_ns,5683.3
+efpga_top,bench_virus_end_ns,7775.3
+efpga_top,bench_virus_start_ns,5691.3
+efpga_top,cell_area_um2,828.596
+efpga_top,core_area_um2,100244
+efpga_top,die_area_um2,101617
+efpga_top,excepted_endpoints,4769
+efpga_top,exceptions,10
+efpga_top,hold_slack_ns,0.007695
+efpga_top,max_delays_ns,14.952
+efpga_top,period_ns,0.952
+efpga_top,power_mw,2.93241
+efpga_top,setup_slack_ns,0.011926
+efpga_top,synth_cells,3157
+efpga_top,timed_endpoints,7998
+efpga_top,wire_length_um,140112

@@ -17,40 +17,56 @@ The design is **not signed off**. The open items stand in
 
 ## Targets and results
 
-The figures below come from the routed tile of run R05 and the routed top
-of run R07 ([runs/runs.rst](runs/runs.rst), flow at commit 4a2566e with the
-top's fill stage of the next commit), and from the sign-off command's
-function checks at commit cd8a790. Slacks are the flow's own timing with
-extracted parasitics at the tile; the top's layout has shorts, which the
-extractor refuses, so its slacks use placement estimates.
+The figures below come from the layouts of run R14 ([runs/runs.rst](runs/runs.rst),
+flow at commit 6bdcb1c), the sign-off runs R15 (tile) and R16 (top) on them,
+and the project's flat timing of the whole array (`make flat-timing`) on the
+same layouts. Slacks are the sign-off command's worst over every mode and
+corner, and the clock figures come from the flow's clock reports at SS and
+FF with extracted parasitics.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| User clock, setup at SS | 0.952 ns, slack >= 0 | tile 20.0 ps, top 18.0 ps (estimated) | met in the flow |
-| Hold at FF | slack >= 0 | tile 11.3 ps, top 9.4 ps (estimated) | met in the flow |
-| Skew inside a tile | 30 ps | 7.7 ps (SS), 12.9 ps (FF) | met |
-| Skew between tile clock pins | 40 ps | 57.1 ps (SS), 21.4 ps (FF) | pending |
-| Port registers from their mean | 47.6 ps | 4.4 ps (SS), 8.5 ps (FF) | met |
-| Clock slew at registers | 60 ps at TT | 37.9 ps at SS | met |
-| Tile utilization and shape | 62%, 2:1 | 61.6% at floorplan; 69.12 x 138.24 um | met |
+| User clock, setup, every mode and corner | 0.952 ns, slack >= 0 | sign-off: tile 8.5 ps, top 11.9 ps; flat 6.5 ps | met |
+| Hold, every mode and corner | slack >= 0 | sign-off: tile 6.9 ps, top 7.7 ps; flat 8.1 ps | met |
+| Skew inside a tile | 30 ps | 5.4 ps (SS), 11.7 ps (FF) | met |
+| Skew between tile clock pins | 40 ps | 35.8 ps (SS), 15.4 ps (FF) | met |
+| Skew across all user-clock registers (flat) | 120 ps | 133.4 ps at SS with on-chip variation (41.1 ps nominal), 73.8 ps at FF | pending |
+| Shortest hop through a switch box (flat) | skew + 8 ps | 203.4 ps against 141.4 ps (SS), 103.8 against 81.8 ps (FF) | met |
+| Port registers from their mean | 47.6 ps | tile 3.0 ps (SS), 7.9 ps (FF) | met |
+| Clock slew at registers | 60 ps at TT | 34.7 ps at SS (tile), 35.9 ps (top) | met |
+| Tile utilization and shape | 62%, 2:1 | 61.6% at the floorplan, 64.1% placed; 69.12 x 138.24 um | met |
 | Channels between tiles | 10 um | 9.50 um (columns), 8.64 um (rows) | met |
-| SLVT share | 32% per level | tile 4.7%, top 1.5% | met |
-| Placed cells | about 310,000 | 353,500 (8 x 43,218 + 7,777, taps and fill excluded) | over; see the specification, section 2.1 |
+| SLVT share | 32% per level | tile 8.5%, top 0.8% | met |
+| Placed cells | about 310,000 | 362,361 (8 x 44,427 + 6,945, taps and fill excluded) | over; see the specification, section 2.1 |
 | Configuration stalls | 0 | 0 (`test=workload`) | met |
-| Router violations | 0 | tile 0, top 15 | pending |
-| Equivalence, last netlist to RTL | proved | both levels proved | met |
-| Mutants caught | 85% and 70% | tile 100% and 100%, top 93% and 100% | met |
-| Static IR drop at virus power | 0.8% tile, 1.6% top | not measured yet | open |
-| Idle power over virus power | 15% | not measured yet | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: a first whole run (R09) passed slack at every mode and corner, lvs, drc, routing, equivalence, coverage and mutants, and failed structure, electrical, crossings, power and gatesim; top not run | open |
+| Router violations | 0 | tile 0, top 0 | met |
+| DRC | no class beyond a stock block's | tile none; top 30,536 V6 spacing markers in the grid (R16) | pending |
+| Equivalence, last netlist to RTL | proved | both levels proved (`make equivalence`) | met |
+| Mutants caught | 85% and 70% | tile 100% and 100% (R15), top 93.3% and 100% (R16) | met |
+| Static IR drop at virus power | 0.8% tile, 1.6% top | top 23.3% on VDD and 4.2% on VSS at 150.2 mW, with 18.41 mW a tile (R16, power and drop run again with the tiles' power); tile not measured | pending |
+| Idle power over virus power | 15% | not measured: the sign-off command gives power over one window, the virus | open |
+| Sign-off | SIGNOFF PASS at both levels | tile R15: 17 checks pass, open or failing gatesim, equiv, rtl, power, ir, and four constraint checks that ran out of time; top R16: 26 checks pass, failing drc (V6 spacing in the grid's via arrays) and levels (the tile is not PASS) | open |
 
-The die is 313.632 x 324.000 um, with the tiles in two rows of four above a
-strip of top logic. The cluster count is 4, set from the first synthesis
-([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). The
-sign-off command's loop check cannot pass on this fabric, for a fault of
-its timer that [signoff/pending](signoff/pending) describes; `make
-check-loops` stands in for it. The known misses of the testbench are listed
-in [doc/verification.rst](doc/verification.rst).
+The cluster count is 4, set from the first synthesis
+([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). Some items
+of the sign-off command cannot pass on this fabric for faults of the
+command, which [signoff/pending](signoff/pending) describes with the
+project's own check that stands in for each (rows that start with
+`tool:`). The known misses of the testbench are listed in
+[doc/verification.rst](doc/verification.rst).
+
+## RTL freeze and outline
+
+The RTL is frozen at commit bf01021, the last change under `rtl/`. A later
+change needs a reason from a report, a review or a failing test.
+
+The die outline that the floorplan gives is 313.632 x 324.000 um, or
+101,616.8 um2. The tile is sized from its cell area at 62% utilization in a
+2:1 rectangle on whole track and row pitches, which gives 69.12 x 138.24 um.
+The width is two margins of 4.32 um, four tiles and three column channels
+of 9.504 um. The height is the strip of 38.88 um with its gap to row 0 and
+the margins, two tiles and a row channel of 8.64 um. The derivation is given
+in the specification, section 10.
 
 ## Build and test
 
@@ -63,7 +79,8 @@ sign-off: only its SIGNOFF PASS signs a level off.
 |---|---|
 | `make check` | The landing checks (the test command): testbench and lock at both levels, mutants, the flow at full size through detailed routing with its checks, early constraint checks, equivalence |
 | `make flow` | Both levels from RTL to GDS, with the tile's hand-off views |
-| `make signoff` | Both levels to GDS and the full sign-off run at each level; the project's own sign-off scripts (scan shift, four-state run, flat timing) are not written yet |
+| `make signoff` | Both levels to GDS, the full sign-off run at each level, and the project's own checks (flat timing, scan shift, four-state run) |
+| `make flat-timing` | Flat timing of the whole array in every mode at SS and FF |
 | `tb/run.sh` | The testbench's runs in Verilator |
 
 `.ci/run` calls `make check`.
