@@ -48,14 +48,15 @@ Parameter         Value                    Note
 2.1 Cluster count
 -----------------
 
-The architects accept 4 to 7 clusters per tile, and plan 6. The first
+The plan allows 4 to 7 clusters per tile, and names 6. The first
 synthesis of the tile at six clusters gave 67,825 cells (8,480 registers),
 about 11,300 a cluster, against the plan's 35,000 a tile. The cost lies in
 the 71 full 64-input crossbar muxes of each cluster, about 62 cells each,
 since ASAP7 has no mux cells, and in one inverter behind each QN-only flop.
 Eight tiles must come nearest 310,000 cells less the top's own count, which
 gives ``N_CLUSTERS`` = 4 (about 45,000 cells a tile). The figure of 310,000
-is therefore exceeded by about 16%, and no unit is shrunk to meet it.
+is therefore exceeded by about 17% (362,361 placed cells in run R14, taps
+and fill excluded), and no unit is shrunk to meet it.
 
 3 Tile
 ======
