@@ -81,6 +81,8 @@ sign-off: only its SIGNOFF PASS signs a level off.
 | `make flow` | Both levels from RTL to GDS, with the tile's hand-off views |
 | `make signoff` | Both levels to GDS, the full sign-off run at each level, and the project's own checks (flat timing, scan shift, four-state run) |
 | `make flat-timing` | Flat timing of the whole array in every mode at SS and FF |
+| `make scan-shift` | Every scan chain of both routed netlists flushed in shift mode |
+| `make four-state` | The testbench's runs in four states, on the RTL and on both routed netlists |
 | `tb/run.sh` | The testbench's runs in Verilator |
 
 `.ci/run` calls `make check`.
