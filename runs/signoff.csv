@@ -31,7 +31,7 @@ efpga_top,exceptions,10
 efpga_top,hold_slack_ns,0.011426
 efpga_top,max_delays_ns,14.952
 efpga_top,period_ns,0.952
-efpga_top,power_mw,150.189
+efpga_top,power_mw,144.669
 efpga_top,setup_slack_ns,0.042961
 efpga_top,synth_cells,3158
 efpga_top,timed_endpoints,7984
