@@ -366,6 +366,17 @@ delay-table: $(TILE_DIR)/final.gds flow/delay_table.tcl scripts/delay_table.py
 	python3 scripts/delay_table.py --tables $(DELAY_DIR) --out doc/delay_table.rst --run "$(RUN)"
 
 # --------------------------------------------------------------------------
+# Port timing
+# --------------------------------------------------------------------------
+
+# Clock insertion, setup and hold, clock-to-output and paths through the
+# block, read from the top's timing models at SS and FF, as a table for
+# the integration notes
+.PHONY: port-timing
+port-timing: $(VIEWS_DIR)/$(TOP)/SHA256SUMS scripts/port_timing.py
+	python3 scripts/port_timing.py --views $(VIEWS_DIR)/$(TOP) --out doc/port_timing.rst --run "$(RUN)"
+
+# --------------------------------------------------------------------------
 # Idle power
 # --------------------------------------------------------------------------
 

@@ -28,6 +28,11 @@ the following rules require.
 * At power-up both resets are held together for at least eight
   ``cfg_clk`` cycles with both clocks running.
 * ``user_rst_n`` is held for at least two ``user_clk`` cycles.
+* The two flops behind the fabric's live flag have no reset value. From
+  power-up until the first ``user_clk`` edge at which ``user_rst_n`` is
+  low, the flag can be high, and rings that the power-up configuration
+  bits close can oscillate. ``user_clk`` must therefore run from the start
+  of the power-up reset, as the rule above requires.
 
 Both resets are synchronous: the SoC drives them from registers on their own
 clocks, with the input delays that the port budgets allow (45% of the user
@@ -55,8 +60,15 @@ both.
 =====================
 
 The block's Liberty views give the port timing at the slow, typical and
-fast corners. The user ports are registered in the block, so the SoC's
+fast corners, and the port timing document summarises them at SS and FF.
+The user ports are registered in the block, so the SoC's
 interconnect stage next to the array must meet the 45% budget on each side.
+The budgets count from the mean arrival of each clock at the block's port
+registers, not from its clock pin: the SoC's clock tree is balanced to the
+block's insertion delay (port timing, section 1), so that the SoC's
+interface registers see the clock edge at the same time as the block's.
+Measured from the clock pin, the inputs' hold times are then large and
+their setup times small or negative, as that document lists them.
 The register port's ``reg_rdata`` and ``reg_ack`` are driven combinationally
 from ``reg_addr`` and ``cfg_rst_n``.
 
