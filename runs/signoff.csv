@@ -13,6 +13,7 @@ efpga_tile,exceptions,20
 efpga_tile,hold_slack_ns,0.010128
 efpga_tile,max_delays_ns,14.952
 efpga_tile,period_ns,0.952
+efpga_tile,power_mw,17.7156
 efpga_tile,setup_slack_ns,0.006428
 efpga_tile,synth_cells,41172
 efpga_tile,timed_endpoints,27185
