@@ -56,18 +56,21 @@ the runs took five times as long.
 2 Results
 =========
 
-The results of the sign-off command's function checks are given in the
-following table (tile: run R15, top: run R16).
+The results of the sign-off command's function checks in run R19 are
+given in the following table.
 
 =====================================  ==================  ==================
 Check                                  Tile                Top
 =====================================  ==================  ==================
 Lock, design and bench                 pass                pass
-Mutants, all modules (bar 85%)         100%                93.3%
+Mutants, all modules (bar 85%)         100%                96.7%
 Mutants, control logic (bar 70%)       100%                100%
-Coverage (90% lines and branches)      pass                pass
-Gate-level simulation                  11 of 18 (open)     18 of 18
+Coverage (90% lines and branches)      100% and 100%       100% and 100%
+Gate-level simulation                  18 of 18            9 of 18 (open)
 =====================================  ==================  ==================
+
+At the top the nine runs of the final netlist pass and the nine of the
+synthesised netlist stop at time 0 (section 4).
 
 The configuration load has no stall cycle. Without netlist models the nine
 runs take about 27 s together in Verilator.
@@ -76,8 +79,7 @@ runs take about 27 s together in Verilator.
 ================
 
 The project's own checks cover what the sign-off command does not. Their
-results on the layouts of runs R17 (tile) and R18 (top) are given in the
-following table.
+results in run R19 are given in the following table.
 
 ========================================  ===============================================================
 Check                                     Result
@@ -142,9 +144,12 @@ command's runs.
   the clocks in shift mode are not simulated.
 * The two flops behind ``fabric_live`` in the clock root (``live`` and
   ``reset_released``) have no reset value, so from power-up until the first
-  edge with ``cfg_rst_n`` low, ``fabric_live`` can be high, and rings that
-  the power-up configuration bits close can run. The top's gate-level runs
-  of the synthesised netlist show it: from one random start both flops are
-  high at time 0, and the zero-delay rings never settle (run R18). Clearing
-  ``fabric_live`` from the reset level would stop such rings in the design;
-  it is not made.
+  ``user_clk`` edge with ``user_rst_n`` low, ``fabric_live`` can be high,
+  and rings that the power-up configuration bits close can run. The top's
+  gate-level runs of the synthesised netlist show it: from one random start
+  both flops are high at time 0, and the zero-delay rings in the tiles' RTL
+  never settle (runs R18 and R19). Clearing ``fabric_live`` from the reset
+  level would stop such rings in the design, but it puts the reset port on
+  the paths to every hold gate and memory write gate within one cycle,
+  which missed timing by 332 ps at the first placement (review finding
+  SR-7). It is not made.

@@ -44,6 +44,10 @@ R17  Tile   GDS                 1.2       0.0       10.7  0         0       44,5
 R17  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
 R18  Top    GDS                 44.4      0.0       10.9  0         0       6,957
 R18  Top    Sign-off            43.0      \-        11.4  \-        0       6,957
+R19  Tile   GDS                 1.2       0.0       10.7  0         0       44,525
+R19  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
+R19  Top    GDS                 44.4      0.0       10.9  0         0       6,957
+R19  Top    Sign-off            43.0      \-        11.4  \-        0       6,957
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -52,7 +56,8 @@ slacks come from extracted parasitics. The sign-off runs give the command's
 own worst slack over every mode and corner, and write their figures to
 ``runs/signoff.csv`` (``signoff run --record``). R01 is at six clusters
 and the later runs at four. R06 changed only the halo round the tiles and
-has no record of its own (R05 describes it).
+has no record of its own (R05 describes it). R19 is ``make signoff`` from a
+clean checkout, and rebuilt the layouts of R17 and R18 unchanged.
 
 2 Records
 =========
@@ -76,3 +81,4 @@ has no record of its own (R05 describes it).
    r16_top_signoff
    r17_tile_signoff
    r18_top_signoff
+   r19_release_signoff

@@ -12,61 +12,66 @@ configuration cycle.
 
 ![Top-level layout](doc/images/efpga_top.png)
 
-Neither level is signed off. The tile's last whole sign-off run (R17)
-passed 19 checks. Of the rest, crossings, power and drop failed or stayed
-open on faults that were then mended and pass in runs of those checks
-alone on the same layout, four failed only on pending rows that the run
-itself showed to be stale, and the loop items stand on a row of
-[signoff/pending](signoff/pending) as a fault of the command, shown on the
-design. The top's run (R18) passed 27 checks. Its gate-level runs of the
-synthesised netlist fail from one random start, and its level check waits
-for a passing run of the tile. A whole tile run with the constraints as
-they now stand has not been made.
+Release 1.0 is the design and layouts of commit 9152045, with the figures
+of run R19: one `make signoff` from a clean checkout of that commit
+([runs/r19_release_signoff.rst](runs/r19_release_signoff.rst)). Neither
+level is signed off.
+
+* The tile (`efpga_tile`) passed 26 checks. Its constraint check stays open
+  on the loop items, which a fault of the sign-off command holds open
+  (see below), and its record check failed because no power figure of the
+  tile had been recorded. The figure has since been recorded from the same
+  layout (commit 870622b); no whole tile run has been made after that.
+* The top (`efpga_top`) passed 28 checks. Its gate-level runs of the
+  synthesised netlist stop at time 0, and its level check waits for a
+  passing run of the tile.
+
+Every row of [signoff/pending](signoff/pending) that R19 left open is
+listed below with its cause.
+
+| Row | Cause |
+|---|---|
+| `efpga_tile:constrained:loops/*` and its early twin | tool: the sign-off's timer cuts the same 2,866 loop arcs in every mode whatever the constraints disable, 2,846 of them beside the documented break points in user mode; the flow's timer, on the same layout and constraints, cuts only at the break points. `make check-loops` and `make flat-timing` stand in |
+| `efpga_top:gatesim` | the two flops behind the fabric's live flag have no reset value, so from a random start the flag is high at time 0 and rings that the random configuration closes run with zero delay in the tiles' RTL; the nine runs on the final netlist pass. The design fix (clearing the flag from the reset level) puts the reset port on paths that missed timing by 332 ps at the first placement (review finding SR-7), whose fix accepted that the fabric is held only from the first user clock edge, and is not made |
+| `efpga_top:levels` | the tile's run R19 is not PASS: its loop items stand on the first row, and its record check failed on the power figure that has since been recorded |
 
 ## Targets and results
 
-The figures below come from the layouts of runs R17 (tile) and R18 (top),
-built by the flow at commit 35457a0 ([runs/runs.rst](runs/runs.rst)), the
-whole sign-off runs R17 and R18 on them, the sign-off command's power and
-drop checks run again on the same layouts with each tile's own power, and
-the project's own checks on the same layouts. Slacks are the sign-off
-command's worst over every mode and corner, and the clock figures come from
-the flow's clock reports at SS and FF with extracted parasitics.
+The figures below come from run R19 at commit 9152045: the sign-off
+command's whole runs of both levels and the project's own checks on the
+same layouts. Slacks are the sign-off command's worst over every mode and
+corner. The clock figures come from the flow's clock reports at SS and FF
+with extracted parasitics, and from the flat timing.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| User clock, setup, every mode and corner | 0.952 ns, slack >= 0 | sign-off: tile 6.4 ps (R17), top 43.0 ps (R18); flat 32.9 ps | met |
-| Hold, every mode and corner | slack >= 0 | sign-off: tile 10.1 ps, top 11.4 ps; flat 10.7 ps | met |
-| Skew inside a tile | 30 ps | 6.6 ps (SS), 9.3 ps (FF) | met |
-| Skew between tile clock pins | 40 ps | 6.7 ps (SS), 12.3 ps (FF) | met |
-| Skew across all user-clock registers (flat) | 120 ps | 82.2 ps at SS with on-chip variation (14.4 ps nominal), 57.6 ps at FF | met |
-| Shortest hop through a switch box (flat) | skew + 8 ps | 216.4 ps against 90.2 ps (SS), 112.1 against 65.6 ps (FF) | met |
-| Port registers from their mean | 47.6 ps | tile 3.4 ps (SS), 5.7 ps (FF) | met |
-| Clock slew at registers | 60 ps at TT | 32.0 ps at SS (tile), 29.2 ps (top) | met |
-| Tile utilization and shape | 62%, 2:1 | 61.6% at the floorplan, 66.0% routed; 69.12 x 138.24 um | met |
-| Channels between tiles | 10 um | 9.50 um (columns), 8.64 um (rows) | met |
-| SLVT share | 32% per level | tile 7.2%, top 0.9% | met |
-| Placed cells | about 310,000 | 363,157 (8 x 44,525 + 6,957, taps and fill excluded) | over; see the specification, section 2.1 |
-| Configuration stalls | 0 | 0 (`test=workload`) | met |
-| Router violations | 0 | tile 0, top 0 | met |
-| DRC | no class beyond a stock block's | tile and top none (R17, R18) | met |
-| Equivalence, last netlist to RTL | proved | both levels proved (`make equivalence`) | met |
-| Mutants caught | 85% and 70% | tile 100% and 100% (R17), top 96.7% and 100% (R18) | met |
-| Power at the virus workload | reported | sign-off: tile 17.72 mW (`u_tile_1`, R17), array 144.67 mW with each tile at that figure (R18); `make idle-power`: 129.8 mW for the eight tiles and the top | \- |
-| Static IR drop at virus power | 0.8% tile, 1.6% top | tile 0.34% VDD, 0.32% VSS; top 1.08% VDD, 1.24% VSS (R18 with the tiles at 17.72 mW) | met |
-| Static IR drop at 1.25 times virus power | 3% for the array | worst cell 1.66% VDD, 1.95% VSS; tile 0.43% and 0.40%, top 1.34% and 1.54%; no window above its share (`make ir-maps`) | met |
-| Idle power over virus power | 15% | 1.12%: 1.450 mW idle against 129.8 mW virus, eight tiles and the top (`make idle-power` on R17 and R18) | met |
-| Sign-off | SIGNOFF PASS at both levels | tile R17: 19 checks pass, crossings, power and drop pass after it in runs of their own, four failed on stale rows, loops open on a tool row; top R18: 27 checks pass, gatesim fails on the synthesised netlist, levels open | open |
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| User clock, setup, every mode and corner | 0.952 ns, slack >= 0 | sign-off: tile 6.4 ps, top 43.0 ps; flat 32.9 ps | R19 | met |
+| Hold, every mode and corner | slack >= 0 | sign-off: tile 10.1 ps, top 11.4 ps; flat 10.7 ps | R19 | met |
+| Skew inside a tile | 30 ps | 6.7 ps (SS), 9.3 ps (FF) | R19 | met |
+| Skew between tile clock pins | 40 ps | 6.7 ps (SS), 12.3 ps (FF) | R19 | met |
+| Skew across all user-clock registers (flat) | 120 ps | 82.2 ps at SS with on-chip variation (14.4 ps nominal), 57.6 ps at FF | R19 | met |
+| Shortest hop through a switch box (flat) | skew + 8 ps | 216.4 ps against 90.2 ps (SS), 112.1 against 65.6 ps (FF) | R19 | met |
+| Port registers from their mean | 47.6 ps | tile 3.4 ps (SS), 5.7 ps (FF) | R19 | met |
+| Clock slew at registers | 60 ps at TT | 32.0 ps at SS (tile), 29.2 ps (top) | R19 | met |
+| Tile utilization and shape | 62%, 2:1 | 61.6% at the floorplan, 66.0% routed; 69.12 x 138.24 um | R19 | met |
+| Channels between tiles | 10 um | 9.50 um (columns), 8.64 um (rows) | R19 | met |
+| SLVT share | 32% per level | tile 7.2%, top 0.9% | R19 | met |
+| Placed cells | about 310,000 | 363,157 (8 x 44,525 + 6,957, taps and fill excluded) | R19 | over; see the specification, section 2.1 |
+| Configuration stalls | 0 | 0 (`test=workload`) | R19 | met |
+| Router violations | 0 | tile 0, top 0 | R19 | met |
+| DRC | no class beyond a stock block's | tile and top none | R19 | met |
+| Equivalence, last netlist to RTL | proved | both levels (sign-off `equiv` and `rtl`) | R19 | met |
+| Mutants caught | 85% and 70% | tile 100% and 100%, top 96.7% and 100% | R19 | met |
+| Power at the virus workload | reported | sign-off: tile 17.72 mW, array 144.67 mW with each tile at that figure; `make idle-power`: 129.8 mW for the eight tiles and the top | R19 | \- |
+| Static IR drop at virus power | 0.8% tile, 1.6% top | tile 0.34% VDD, 0.32% VSS; top 1.08% VDD, 1.24% VSS | R19 | met |
+| Static IR drop at 1.25 times virus power | 3% for the array | worst cell 1.66% VDD, 1.95% VSS; tile 0.43% and 0.40%, top 1.34% and 1.54%; no window above its share (`make ir-maps`) | R19 | met |
+| Idle power over virus power | 15% | 1.12%: 1.450 mW idle against 129.8 mW virus, eight tiles and the top (`make idle-power`) | R19 | met |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL (record, since mended) with constrained open on the tool row; top OPEN (gatesim, levels) | R19 | open |
 
 The cluster count is 4, set from the first synthesis
-([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). The loop
-items of the tile's constraint check cannot pass for a fault of the
-command, which [signoff/pending](signoff/pending) describes with the
-project's own check that stands in (`make check-loops`, rows that start
-with `tool:`). The known misses of the testbench are listed in
-[doc/verification.rst](doc/verification.rst). `make signoff` holds every
-step, but it was not run end to end as one command: its parts were run one
-by one on the same layouts.
+([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). The known
+misses of the testbench are listed in
+[doc/verification.rst](doc/verification.rst).
 
 ## RTL freeze and outline
 
@@ -102,6 +107,7 @@ sign-off: only its SIGNOFF PASS signs a level off.
 | `make four-state` | The testbench's runs in four states, on the RTL and on both routed netlists |
 | `make views` | The hand-off views of both levels in `build/views/`, listed in the integration notes, section 7 |
 | `make delay-table` | The tile's route delay table at SS and FF, written into the route delay table document |
+| `make port-timing` | The block's clock insertion, setup and hold, clock-to-output and through paths at SS and FF from its timing models, written into the port timing document |
 | `make idle-power` | Power of the whole array over the idle and the virus windows, on the routed netlists, against the 15% limit |
 | `tb/run.sh` | The testbench's runs in Verilator |
 
