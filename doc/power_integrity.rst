@@ -160,7 +160,8 @@ of such windows with each run.
 The maps below show the drop at 1.25 times the virus power in 5 um
 windows, from blue (none) to red (the level's share), with magenta above
 the share, on the layouts of R17 and R18. A tile in the top's maps is drawn
-at the drop at its pins.
+at the drop at its pins. The release run R19 rebuilt the same layouts and
+drew the same maps, byte for byte, with the same figures.
 
 .. image:: images/ir_efpga_top_VDD.png
    :alt: Static drop of VDD at the top
