@@ -53,9 +53,9 @@ with extracted parasitics, and from the flat timing.
 | Shortest hop through a switch box (flat) | skew + 8 ps | 216.4 ps against 90.2 ps (SS), 112.1 against 65.6 ps (FF) | R19 | met |
 | Port registers from their mean | 47.6 ps | tile 3.4 ps (SS), 5.7 ps (FF) | R19 | met |
 | Clock slew at registers | 60 ps at TT | 32.0 ps at SS (tile), 29.2 ps (top) | R19 | met |
-| Tile utilization and shape | 62%, 2:1 | 61.6% at the floorplan, 66.0% routed; 69.12 x 138.24 um | R19 | met |
+| Tile utilization and shape | 62%, 2:1 | 62% at the floorplan with scan flops, 66% routed; 69.12 x 138.24 um | R19 | met |
 | Channels between tiles | 10 um | 9.50 um (columns), 8.64 um (rows) | R19 | met |
-| SLVT share | 32% per level | tile 7.2%, top 0.9% | R19 | met |
+| SLVT share | 32% per level | tile 7.2% of 43,551 cells, top 0.9% of 6,662, at placement (floorplan check) | R19 | met |
 | Placed cells | about 310,000 | 363,157 (8 x 44,525 + 6,957, taps and fill excluded) | R19 | over; see the specification, section 2.1 |
 | Configuration stalls | 0 | 0 (`test=workload`) | R19 | met |
 | Router violations | 0 | tile 0, top 0 | R19 | met |
