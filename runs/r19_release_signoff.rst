@@ -129,11 +129,20 @@ timing, its repairs and the flat timing therefore time every arc beside
 the break points, and the flat timing fails if any cut lies elsewhere.
 The row in the pending list now cites these counts.
 
-5 Not run
-=========
+5 After the run
+===============
 
-No whole tile run was made after the power figure was recorded, so the
-tile's record check has not yet passed in a whole run. The hand-off views
+After the power figure was recorded, the tile's sign-off ran whole again
+on R19's build at commit 375a194 (R20, 72 minutes, its own output folder,
+so the top's level check still reads R19's tile run). Its verdict was::
+
+  SIGNOFF OPEN efpga_tile (not signed off): 27 passed; open: constrained;
+  not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The record check passed 21 of 21, and every figure equalled R19's (setup
+6.4 ps, hold 10.1 ps, 17.72 mW). The tile is now held only by the tool row
+of its loop items (498 cuts in user mode, 433 in config and shift). The
+top was not run again after R20. The hand-off views
 were built within the run, since the idle power reads them. The route
 delay table and the port timing were written after it from the same build
 (``make delay-table RUN=R19`` and ``make port-timing RUN=R19``), and the

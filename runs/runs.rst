@@ -48,6 +48,7 @@ R19  Tile   GDS                 1.2       0.0       10.7  0         0       44,5
 R19  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
 R19  Top    GDS                 44.4      0.0       10.9  0         0       6,957
 R19  Top    Sign-off            43.0      \-        11.4  \-        0       6,957
+R20  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -57,7 +58,8 @@ own worst slack over every mode and corner, and write their figures to
 ``runs/signoff.csv`` (``signoff run --record``). R01 is at six clusters
 and the later runs at four. R06 changed only the halo round the tiles and
 has no record of its own (R05 describes it). R19 is ``make signoff`` from a
-clean checkout, and rebuilt the layouts of R17 and R18 unchanged.
+clean checkout, and rebuilt the layouts of R17 and R18 unchanged; R20 is
+the tile's sign-off run again on R19's build, and its record is R19's.
 
 2 Records
 =========

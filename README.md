@@ -20,8 +20,9 @@ level is signed off.
 * The tile (`efpga_tile`) passed 26 checks. Its constraint check stays open
   on the loop items, which a fault of the sign-off command holds open
   (see below), and its record check failed because no power figure of the
-  tile had been recorded. The figure has since been recorded from the same
-  layout (commit 870622b); no whole tile run has been made after that.
+  tile had been recorded. With the figure recorded from the same layout
+  (commit 870622b), the tile's whole run R20 on R19's build gave
+  SIGNOFF OPEN: 27 checks pass, and only the loop items stay open.
 * The top (`efpga_top`) passed 28 checks. Its gate-level runs of the
   synthesised netlist stop at time 0, and its level check waits for a
   passing run of the tile.
@@ -33,7 +34,7 @@ listed below with its cause.
 |---|---|
 | `efpga_tile:constrained:loops/*` and its early twin | tool: the sign-off's timer cuts the same 2,866 loop arcs in every mode whatever the constraints disable, 2,846 of them beside the documented break points in user mode; the flow's timer, on the same layout and constraints, cuts only at the break points. `make check-loops` and `make flat-timing` stand in |
 | `efpga_top:gatesim` | the two flops behind the fabric's live flag have no reset value, so from a random start the flag is high at time 0 and rings that the random configuration closes run with zero delay in the tiles' RTL; the nine runs on the final netlist pass. The design fix (clearing the flag from the reset level) puts the reset port on paths that missed timing by 332 ps at the first placement (review finding SR-7), whose fix accepted that the fabric is held only from the first user clock edge, and is not made |
-| `efpga_top:levels` | the tile's run R19 is not PASS: its loop items stand on the first row, and its record check failed on the power figure that has since been recorded |
+| `efpga_top:levels` | the tile's runs are not PASS: R19 failed its record check on the power figure that has since been recorded, and R19 and R20 leave the loop items open on the first row |
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ with extracted parasitics, and from the flat timing.
 | Static IR drop at virus power | 0.8% tile, 1.6% top | tile 0.34% VDD, 0.32% VSS; top 1.08% VDD, 1.24% VSS | R19 | met |
 | Static IR drop at 1.25 times virus power | 3% for the array | worst cell 1.66% VDD, 1.95% VSS; tile 0.43% and 0.40%, top 1.34% and 1.54%; no window above its share (`make ir-maps`) | R19 | met |
 | Idle power over virus power | 15% | 1.12%: 1.450 mW idle against 129.8 mW virus, eight tiles and the top (`make idle-power`) | R19 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL (record, since mended) with constrained open on the tool row; top OPEN (gatesim, levels) | R19 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL in R19 (record, since mended), OPEN in R20 (loop items on the tool row); top OPEN (gatesim, levels) | R19, R20 | open |
 
 The cluster count is 4, set from the first synthesis
 ([runs/r01_first_synthesis.rst](runs/r01_first_synthesis.rst)). The known
