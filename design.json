@@ -13,6 +13,7 @@
     "rtl/efpga_sbox.sv",
     "rtl/efpga_cluster.sv",
     "rtl/efpga_tile.sv",
+    "rtl/efpga_reset_hold.sv",
     "rtl/efpga_sync.sv",
     "rtl/efpga_regport.sv",
     "rtl/efpga_cfg_ctrl.sv",

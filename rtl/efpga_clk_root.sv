@@ -8,6 +8,7 @@ module efpga_clk_root
   input  logic               user_clk,
   input  logic               cfg_clk,
   input  logic               user_rst_n,
+  input  logic               cfg_rst_n,
   input  logic               test_mode,
 
   // Mode handshake
@@ -76,10 +77,23 @@ module efpga_clk_root
     user_rst <= start_reset;
   end
 
-  // Built from registers only, so that no port reaches the tiles' hold gates
-  // and memory write gates within the cycle
+  // The live flag and the registered reset have no reset value, so the two
+  // reset levels together also hold the fabric, from power-up and before
+  // any clock edge. The level is high whenever user_rst_n is high, so it can
+  // lower fabric_live only in the cycle before an edge that samples
+  // user_rst_n low, from which reset_released holds the fabric anyway.
+  logic reset_level;
+
+  efpga_reset_hold u_reset_hold (
+    .cfg_rst_n    (cfg_rst_n),
+    .user_rst_n   (user_rst_n),
+    .any_released (reset_level)
+  );
+
+  // Apart from the reset level, built from registers only, so that no port
+  // reaches the tiles' hold gates and memory write gates within the cycle
   assign output_clear = start_reset;
-  assign fabric_live  = live & reset_released & ~test_mode;
+  assign fabric_live  = live & reset_released & reset_level & ~test_mode;
 
   // The timing of fabric_live's release is not checked, so it must rise
   // while the tiles' user_rst still holds the slice flops

@@ -105,6 +105,7 @@ module efpga_top
     .user_clk            (user_clk),
     .cfg_clk             (cfg_clk),
     .user_rst_n          (user_rst_n),
+    .cfg_rst_n           (cfg_rst_n),
     .test_mode           (test_mode),
     .user_request        (user_request),
     .tile_enable_request (tile_enable_request),

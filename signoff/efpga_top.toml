@@ -93,6 +93,12 @@ reason = "user_rst is high whenever the live flag is low, which holds through co
 
 [[crossing]]
 scheme = "other"
+from   = ["cfg_rst_n"]
+to     = ["u_tile_*.fabric_live"]
+reason = "the configuration reset's level reaches fabric_live only through the OR with user_rst_n, which holds the fabric from power-up; it moves fabric_live only while user_rst_n is low, in the cycle before the edge from which the registered user reset holds the fabric anyway"
+
+[[crossing]]
+scheme = "other"
 from   = ["scan_in"]
 reason = "the scan inputs carry no data in the functional modes, where scan_en is held low"
 
