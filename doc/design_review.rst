@@ -201,7 +201,108 @@ plan, and each fix is part of the block specification.
      - ``fabric_live`` is built from the live flag and a registered copy of
        ``user_rst_n``. The memory bits select their data by ``user_rst``.
        The fabric is now held from the first user clock edge with the reset
-       sampled low, not from time zero, and a user reset releases the flops
-       one edge later.
+       sampled low, and a user reset releases the flops one edge later.
+       Holding it from time zero came back as the reset level of section 3,
+       on bounded paths.
      - Placement timing of the top; ``test=resets``; the release assertion
        in the clock root.
+
+3 Reset level review
+====================
+
+The top's gate-level runs of the synthesised netlist stopped at time 0 from
+one random start (runs R18 and R19). Both flops behind ``fabric_live`` have
+no reset value, so the flag was high before the first clock edge and rings
+closed by random configuration bits ran with zero delay in the tiles' RTL.
+The fix gates ``fabric_live`` with the OR of the two reset levels, so the
+fabric is held while both resets are low, and bounds the paths from the
+reset ports through that gate instead of timing them to the next edge
+(run R21). The change was reviewed independently, against the requirements
+and the specification alone. Its findings and their disposition are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - RL-1
+     - With both resets low the gate holds every ring, whatever the live
+       flag, the registered reset and ``test_mode`` hold.
+     - None
+     - None needed.
+     - The top's gate-level runs from three random starts and all ones.
+   * - RL-2
+     - The power-up rule asked for both resets held together, but not from
+       the moment the supply is up, on which the hold depends.
+     - Minor
+     - Stated in the specification, section 6, and the integration notes.
+     - Document only.
+   * - RL-3
+     - "Held from the fall" was incomplete: ``cfg_rst_n`` can fall later in
+       the cycle, or rise and release the fabric before edge k.
+     - Minor
+     - The specification says the fabric can be held for part of the cycle
+       before edge k, and that edge k captures undefined values.
+     - Document only.
+   * - RL-4
+     - Write enable, address and data of a memory slice also pass the hold
+       gates, and an SRL32 shifts in all four LUTs, so a memory slice that
+       writes or shifts at edge k is left undefined, which readback shows.
+     - Moderate
+     - Stated in the specification, section 6, the interface description
+       and the integration notes.
+     - No bench case can compare undefined contents. ``test=resets`` runs
+       both resets together over RAM traffic with the RTL's zero-delay
+       behaviour.
+   * - RL-5
+     - A bound of one configuration cycle let a late rise of the level
+       release the fabric after ``user_rst`` had freed the flops.
+     - Moderate
+     - Paths from ``user_rst_n`` are bounded to two user cycles from the
+       launching edge. ``cfg_rst_n``, which moves the level only while
+       ``user_rst_n`` is low, keeps one configuration cycle on a line of
+       its own.
+     - Sign-off timing of the top (R21): 448.0 ps of slack to the
+       ``user_rst_n`` bound and 1,412.7 ps to the ``cfg_rst_n`` bound at
+       SS; the ``user_rst_n`` hold check stands, with 398.6 ps.
+   * - RL-6
+     - The hold checks stand for ``user_rst_n`` only, since ``cfg_rst_n``'s
+       hold is cleared with every crossing into the user clock, and the
+       tile's 40% budget for ``fabric_live`` no longer describes this path.
+     - Minor
+     - Both are said in the constraint's comment.
+     - Document only.
+   * - RL-7
+     - The first assertion added for the exception was true by construction
+       and could not fail.
+     - Moderate
+     - Removed. The argument is written with the constraint and in the
+       specification, section 8. No timed gate-level run of these
+       sequences exists.
+     - Listed as a known miss in the verification plan.
+   * - RL-8
+     - ``cfg_rst_n`` reaches the tiles' ``fabric_live`` pins with no
+       synchronizer.
+     - Moderate
+     - Listed as a crossing with its reason in the top's sign-off
+       configuration.
+     - Sign-off crossing check of the top (R21).
+   * - RL-9
+     - ``test_mode`` holds ``fabric_live`` low in shift and capture, so scan
+       patterns do not observe a fault of the gate.
+     - Minor
+     - Stated in the specification, section 9.
+     - Listed as a known miss in the verification plan.
+   * - RL-10
+     - The specification still described ``fabric_live`` as built from
+       registers only, and the gate was the only kit cell outside a
+       wrapper.
+     - Moderate
+     - Section 5.4 rewritten. The gate stands in the wrapper
+       ``efpga_reset_hold`` as ``u_cell``.
+     - Document and RTL.

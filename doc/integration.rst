@@ -28,11 +28,12 @@ the following rules require.
 * At power-up both resets are held together for at least eight
   ``cfg_clk`` cycles with both clocks running.
 * ``user_rst_n`` is held for at least two ``user_clk`` cycles.
-* The two flops behind the fabric's live flag have no reset value. From
-  power-up until the first ``user_clk`` edge at which ``user_rst_n`` is
-  low, the flag can be high, and rings that the power-up configuration
-  bits close can oscillate. ``user_clk`` must therefore run from the start
-  of the power-up reset, as the rule above requires.
+* Both resets must be low from the moment the supply is up. The two flops
+  behind the fabric's live flag have no reset value, so the fabric is held
+  by the two reset levels together, with or without a clock, and no ring
+  that the power-up configuration bits close can run.
+* A memory slice that writes or shifts in the cycle in which ``user_rst_n``
+  falls while ``cfg_rst_n`` is low is left with undefined contents.
 
 Both resets are synchronous: the SoC drives them from registers on their own
 clocks, with the input delays that the port budgets allow (45% of the user

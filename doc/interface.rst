@@ -180,3 +180,6 @@ specification, section 6. Seen at the ports:
   and the configuration is unchanged.
 * From the first edge at which ``user_rst_n`` is sampled low, ``user_out``
   is 0. The register port and the mode are not affected.
+* If ``user_rst_n`` falls in user mode while ``cfg_rst_n`` is low, a memory
+  slice that writes or shifts at the first edge that samples it low reads
+  back undefined contents.

@@ -390,11 +390,12 @@ sampled high again, and for the first two gated edges after the live flag
 rises. With edge T the one at which the live flag rises, the tiles' flops
 load their initial values on edges T+1 and T+2 and run from T+3.
 
-``fabric_live`` is the AND of the live flag, the released flag and the
-inverse of ``test_mode``. It is built from registers only, so no port
-reaches the hold gates or the memory write gates within a cycle. It is low
-from the first user clock edge while the user reset is held, and low
-whenever test data stands in the configuration bits. It rises only while
+``fabric_live`` is the AND of the live flag, the released flag, the OR of
+the two reset levels and the inverse of ``test_mode``. Apart from the reset
+levels it is built from registers, so no port reaches the hold gates or the
+memory write gates on a timed path within a cycle. It is low from the first
+user clock edge while the user reset is held, low while both resets are
+held, and low whenever test data stands in the configuration bits. It rises only while
 ``user_rst`` is high, which an assertion checks, so the slice flops load
 their initial values on the edge at which it is first seen high.
 
@@ -446,6 +447,21 @@ The configuration reset's length covers the request's synchronizer, the
 user-domain mode register and the acknowledge's synchronizer, so the
 controller leaves reset in configuration mode. At power-up both resets are
 held together for the configuration reset's minimum length.
+
+The live flag and the registered copy of ``user_rst_n`` have no reset value.
+``fabric_live`` is therefore also gated by the OR of the two reset levels.
+Both resets must be low from the moment the supply is up. The fabric is then
+held before any clock edge, and no ring that the power-up configuration bits
+close can run.
+
+The OR is high whenever ``user_rst_n`` is high, so it changes nothing in any
+case but one. When ``user_rst_n`` falls while ``cfg_rst_n`` is low, the
+fabric can be held for part of the cycle before edge k, and edge k captures
+undefined values. The slice flops still load their initial values from edge
+k+1 and the I/O registers load 0 from edge k. A memory slice that writes or
+shifts at edge k (RAM or SRL32 in any of its LUTs) is left with undefined
+contents, which readback shows. The paths from the reset ports through the
+OR gate are bounded, not timed to edge k (section 8).
 
 7 Clocks and modes
 ==================
@@ -506,6 +522,14 @@ bounded by ``set_max_delay`` to one period, counted from the neighbour's
 clock as a read wire's path to its flop is, so that every tile input has a
 timed path.
 
+At the top, the paths from the reset ports through the OR gate of the reset
+levels in the clock root (section 6) are bounded by ``set_max_delay``. Those
+from ``user_rst_n`` are bounded to two user cycles from the launching edge,
+so that a late rise of the level still releases the fabric while
+``user_rst`` holds the flops. Those from ``cfg_rst_n``, which moves the
+level only while ``user_rst_n`` is low, are bounded to one configuration
+cycle.
+
 Longer chains are timed per bitstream from the delay table that is handed
 over (Route delay table, section 2). Configuration bits are static in user
 mode. The memory slice's bits are timed on ``user_clk``.
@@ -519,6 +543,9 @@ runs from ``scan_in[n]`` through chain ``n`` of tiles 0 to 7 and the top's
 own flops of that clock to ``scan_out[n]``. In the RTL the tile's scan
 outputs are tied low, the top passes each chain through the tiles, and the
 flow stitches the chains by location.
+
+``test_mode`` holds ``fabric_live`` low in shift and capture, so a fault of
+the OR gate of the reset levels is not observed by the scan patterns.
 
 10 Floorplan
 ============

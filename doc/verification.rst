@@ -142,14 +142,13 @@ command's runs.
 * The hold gates inside a tile are covered by the scan shift only through
   ``fabric_live`` at the tile pin. Capture mode and the crossings between
   the clocks in shift mode are not simulated.
-* The two flops behind ``fabric_live`` in the clock root (``live`` and
-  ``reset_released``) have no reset value, so from power-up until the first
-  ``user_clk`` edge with ``user_rst_n`` low, ``fabric_live`` can be high,
-  and rings that the power-up configuration bits close can run. The top's
-  gate-level runs of the synthesised netlist show it: from one random start
-  both flops are high at time 0, and the zero-delay rings in the tiles' RTL
-  never settle (runs R18 and R19). Clearing ``fabric_live`` from the reset
-  level would stop such rings in the design, but it puts the reset port on
-  the paths to every hold gate and memory write gate within one cycle,
-  which missed timing by 332 ps at the first placement (review finding
-  SR-7). It is not made.
+* The OR gate of the reset levels in the clock root holds the fabric from
+  power-up. Its paths are bounded rather than timed to the next edge, on a
+  written argument (specification, sections 6 and 8), and no run checks
+  that argument with delays, since every simulation here has zero delay.
+  The top's gate-level runs from random starts show only that the fabric
+  is held at time 0.
+* ``test_mode`` holds ``fabric_live`` low in shift and capture, so the scan
+  shift simulation does not observe a fault of that gate. A functional run
+  sees the gate stuck at 1 only when a random start raises both flags
+  behind ``fabric_live``.
