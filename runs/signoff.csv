@@ -24,16 +24,16 @@ efpga_top,bench_idle_end_ns,11915.3
 efpga_top,bench_idle_start_ns,5683.3
 efpga_top,bench_virus_end_ns,7775.3
 efpga_top,bench_virus_start_ns,5691.3
-efpga_top,cell_area_um2,831.352
+efpga_top,cell_area_um2,831.439
 efpga_top,core_area_um2,99989.2
 efpga_top,die_area_um2,101360
-efpga_top,excepted_endpoints,4768
-efpga_top,exceptions,10
-efpga_top,hold_slack_ns,0.011426
-efpga_top,max_delays_ns,14.952
+efpga_top,excepted_endpoints,4802
+efpga_top,exceptions,12
+efpga_top,hold_slack_ns,0.010256
+efpga_top,max_delays_ns,36.856
 efpga_top,period_ns,0.952
-efpga_top,power_mw,144.669
-efpga_top,setup_slack_ns,0.042961
-efpga_top,synth_cells,3158
-efpga_top,timed_endpoints,7984
-efpga_top,wire_length_um,142624
+efpga_top,power_mw,144.589
+efpga_top,setup_slack_ns,0.042942
+efpga_top,synth_cells,3161
+efpga_top,timed_endpoints,7985
+efpga_top,wire_length_um,142152
