@@ -526,9 +526,9 @@ At the top, the paths from the reset ports through the OR gate of the reset
 levels in the clock root (section 6) are bounded by ``set_max_delay``. Those
 from ``user_rst_n`` are bounded to two user cycles from the launching edge,
 so that a late rise of the level still releases the fabric while
-``user_rst`` holds the flops. Those from ``cfg_rst_n``, which moves the
-level only while ``user_rst_n`` is low, are bounded to one configuration
-cycle.
+``user_rst`` holds the flops. The clock root asserts that order in every
+simulation run, with zero delay. Those from ``cfg_rst_n``, which moves the level only
+while ``user_rst_n`` is low, are bounded to one configuration cycle.
 
 Longer chains are timed per bitstream from the delay table that is handed
 over (Route delay table, section 2). Configuration bits are static in user

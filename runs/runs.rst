@@ -49,6 +49,8 @@ R19  Tile   Sign-off            6.4       \-        10.1  \-        0       44,5
 R19  Top    GDS                 44.4      0.0       10.9  0         0       6,957
 R19  Top    Sign-off            43.0      \-        11.4  \-        0       6,957
 R20  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
+R21  Top    GDS                 43.2      0.0       10.9  0         0       6,837
+R21  Top    Sign-off            42.9      \-        10.3  \-        0       6,837
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -60,6 +62,9 @@ and the later runs at four. R06 changed only the halo round the tiles and
 has no record of its own (R05 describes it). R19 is ``make signoff`` from a
 clean checkout, and rebuilt the layouts of R17 and R18 unchanged; R20 is
 the tile's sign-off run again on R19's build, and its record is R19's.
+Overflow counts the gcell edges short of tracks after global routing; the
+tracks over capacity that detailed routing absorbs are given in the
+records.
 
 2 Records
 =========
@@ -84,3 +89,4 @@ the tile's sign-off run again on R19's build, and its record is R19's.
    r17_tile_signoff
    r18_top_signoff
    r19_release_signoff
+   r21_reset_level
