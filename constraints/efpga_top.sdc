@@ -172,16 +172,19 @@ set_false_path -hold -from [get_clocks user_clk] -to [get_clocks cfg_clk]
 # ==========================================================================
 
 # The OR of the two reset levels holds the fabric from power-up, before any
-# clock edge. It is high whenever user_rst_n is high, so within its bound it
-# moves fabric_live only in the cycle before the first edge that samples
+# clock edge. It is high whenever user_rst_n is high, so it moves
+# fabric_live only in the cycle before the first edge that samples
 # user_rst_n low. What that edge captures is replaced from the next edge,
 # but for a memory write, which is left undefined there (specification,
-# section 6), so the paths need no setup to it. A late rise must still land before the
-# edge after reset_released rises, while user_rst holds the flops, so
-# user_rst_n is bounded to two user cycles from its launching edge.
-# cfg_rst_n moves the level only while user_rst_n is low, and is bounded to
-# one configuration cycle as an asynchronous input. The tile's budget for
-# fabric_live covers the registered path alone.
+# section 6), so its paths are timed to the edge after. A fall then holds
+# every gate by that edge, as reset_released does one edge earlier, and a
+# rise opens them by the edge at which user_rst falls, while the flops are
+# still held, which the clock root's release assertion checks. The hold
+# checks stay at the launching edge. cfg_rst_n moves the level only while
+# user_rst_n is low, and is bounded to one configuration cycle as an
+# asynchronous input. The tile's budget for fabric_live covers the
+# registered path alone.
 set reset_level_pin [kit_pins u_clk_root.u_reset_hold.u_cell/Y]
-set_max_delay -ignore_clock_latency -from [get_ports user_rst_n] -through $reset_level_pin [expr {2 * $user_period}]
-set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n]  -through $reset_level_pin $cfg_cycle
+set_multicycle_path 2 -setup -from [get_ports user_rst_n] -through $reset_level_pin
+set_multicycle_path 1 -hold  -from [get_ports user_rst_n] -through $reset_level_pin
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] -through $reset_level_pin $cfg_cycle
