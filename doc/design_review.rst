@@ -215,11 +215,12 @@ one random start (runs R18 and R19). Both flops behind ``fabric_live`` have
 no reset value, so the flag was high before the first clock edge and rings
 closed by random configuration bits ran with zero delay in the tiles' RTL.
 The fix gates ``fabric_live`` with the OR of the two reset levels, so the
-fabric is held while both resets are low, and bounds the paths from the
-reset ports through that gate instead of timing them to the next edge
-(run R21). The change was reviewed independently, against the requirements
-and the specification alone. Its findings and their disposition are given
-in the following table.
+fabric is held while both resets are low, and times the paths from the reset
+ports through that gate to the second edge after their launch
+(``user_rst_n``) or to a bound (``cfg_rst_n``) instead of the next edge
+(runs R21 to R23). The change was reviewed independently, against the
+requirements and the specification alone. Its findings and their disposition
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +264,15 @@ in the following table.
      - A bound of one configuration cycle let a late rise of the level
        release the fabric after ``user_rst`` had freed the flops.
      - Moderate
-     - Paths from ``user_rst_n`` are bounded to two user cycles from the
-       launching edge. ``cfg_rst_n``, which moves the level only while
+     - Paths from ``user_rst_n`` through the gate are timed to the second
+       edge after their launch (a multicycle path of two, hold at the
+       launching edge). A bound of two user cycles by ``set_max_delay``,
+       tried first, also bounded pins that have no check (the edge gates'
+       disabled ``fabric_live`` arcs) and failed the flat timing by
+       12.6 ps in R22. ``cfg_rst_n``, which moves the level only while
        ``user_rst_n`` is low, keeps one configuration cycle on a line of
        its own.
-     - Sign-off timing of the top (R21): 448.0 ps of slack to the
-       ``user_rst_n`` bound and 1,412.7 ps to the ``cfg_rst_n`` bound at
-       SS; the ``user_rst_n`` hold check stands, with 398.6 ps.
+     - Sign-off timing of the top and the flat timing (R23).
    * - RL-6
      - The hold checks stand for ``user_rst_n`` only, since ``cfg_rst_n``'s
        hold is cleared with every crossing into the user clock, and the

@@ -461,7 +461,7 @@ undefined values. The slice flops still load their initial values from edge
 k+1 and the I/O registers load 0 from edge k. A memory slice that writes or
 shifts at edge k (RAM or SRL32 in any of its LUTs) is left with undefined
 contents, which readback shows. The paths from the reset ports through the
-OR gate are bounded, not timed to edge k (section 8).
+OR gate are not timed to edge k (section 8).
 
 7 Clocks and modes
 ==================
@@ -522,13 +522,14 @@ bounded by ``set_max_delay`` to one period, counted from the neighbour's
 clock as a read wire's path to its flop is, so that every tile input has a
 timed path.
 
-At the top, the paths from the reset ports through the OR gate of the reset
-levels in the clock root (section 6) are bounded by ``set_max_delay``. Those
-from ``user_rst_n`` are bounded to two user cycles from the launching edge,
-so that a late rise of the level still releases the fabric while
-``user_rst`` holds the flops. The clock root asserts that order in every
-simulation run, with zero delay. Those from ``cfg_rst_n``, which moves the level only
-while ``user_rst_n`` is low, are bounded to one configuration cycle.
+At the top, the paths from ``user_rst_n`` through the OR gate of the reset
+levels in the clock root (section 6) are timed to the second edge after
+their launch, with their hold checks at the launching edge. A fall then
+holds every gate by the edge after edge k, and a rise opens them while
+``user_rst`` still holds the flops, which the clock root asserts in every
+simulation run. The paths from ``cfg_rst_n``, which moves the level only
+while ``user_rst_n`` is low, are bounded by ``set_max_delay`` to one
+configuration cycle.
 
 Longer chains are timed per bitstream from the delay table that is handed
 over (Route delay table, section 2). Configuration bits are static in user

@@ -143,9 +143,10 @@ command's runs.
   ``fabric_live`` at the tile pin. Capture mode and the crossings between
   the clocks in shift mode are not simulated.
 * The OR gate of the reset levels in the clock root holds the fabric from
-  power-up. Its paths are bounded rather than timed to the next edge, on a
-  written argument (specification, sections 6 and 8), and no run checks
-  that argument with delays, since every simulation here has zero delay.
+  power-up. Its paths are timed to the second edge after their launch or
+  bounded, rather than timed to the next edge, on a written argument
+  (specification, sections 6 and 8), and no run checks that argument with
+  delays, since every simulation here has zero delay.
   The top's gate-level runs from random starts show only that the fabric
   is held at time 0.
 * ``test_mode`` holds ``fabric_live`` low in shift and capture, so the scan
