@@ -80,7 +80,7 @@ The block's grid reaches M9, with straps aligned to the package's 50 um
 bump array of alternating VDD and VSS. M8 and M9 carry power only, and the
 SoC must not route signals over the block on those layers.
 
-The block's power at TT in run R19 is given in the following table. The
+The block's power at TT in run R23 is given in the following table. The
 virus figure is the testbench's sustained run with every cluster enabled
 and every slice flop and carry toggling each cycle, and the idle figure is
 the array configured with the user clock running and every tile enable
@@ -92,7 +92,7 @@ Figure                           Value         Source
 Virus power, eight tiles and     129.8 mW      Cell power of the routed netlists
 the top
 Virus power, sign-off estimate   144.7 mW      Sign-off power check, each tile at 17.72 mW
-Idle power                       1.45 mW       Cell power of the routed netlists, 1.12%
+Idle power                       1.46 mW       Cell power of the routed netlists, 1.13%
                                                of the virus power
 Static drop at 1.25 times the    1.66% VDD,    Worst cell of the array, limit 3%
 virus power                      1.95% VSS

@@ -7,7 +7,7 @@ Busanport-EFPGA port timing
 ===========================
 
 The figures are read from the block's timing models at SS and FF, which
-``make views`` writes from the layout of run R19, each at its own corner
+``make views`` writes from the layout of run R23, each at its own corner
 from the constraints of mode ``user`` without port drivers. Every table
 is read at a clock transition of 20 ps and a data transition of
 20 ps at the block's pins, and outputs at a load of 3 fF. A bus is
@@ -32,8 +32,8 @@ arrival at any register and the latest, as the models give them.
 ============  ===========  ===========  =========  =========  ==============  ==============
 Clock         Earliest SS  Earliest FF  Latest SS  Latest FF  Min. period SS  Min. period FF
 ============  ===========  ===========  =========  =========  ==============  ==============
-``cfg_clk``   477.2        249.8        541.7      278.0      956.3           484.6
-``user_clk``  444.0        245.7        527.6      294.2      907.8           508.9
+``cfg_clk``   526.7        277.2        605.2      304.9      931.2           461.0
+``user_clk``  443.4        245.5        526.7      295.0      907.2           509.2
 ============  ===========  ===========  =========  =========  ==============  ==============
 
 2 Inputs
@@ -46,13 +46,14 @@ arrive after that edge; the hold times are that much after it.
 ==============  ============  ====  ========  ========  =======  =======
 Input           Clock         Bits  Setup SS  Setup FF  Hold SS  Hold FF
 ==============  ============  ====  ========  ========  =======  =======
-``cfg_rst_n``   ``cfg_clk``   1     372.4     167.5     384.7    210.8
-``reg_addr``    ``cfg_clk``   16    374.5     177.4     390.4    211.4
-``reg_req``     ``cfg_clk``   1     330.8     150.2     378.9    205.6
-``reg_wdata``   ``cfg_clk``   32    -112.6    -74.6     398.7    218.9
-``reg_we``      ``cfg_clk``   1     327.6     148.8     380.7    207.3
-``user_in``     ``user_clk``  128   -225.8    -136.9    376.3    215.7
-``user_rst_n``  ``user_clk``  1     -79.6     -39.8     369.6    208.6
+``cfg_rst_n``   ``cfg_clk``   1     320.1     136.1     422.6    229.3
+``cfg_rst_n``   ``user_clk``  1     231.3     116.6     91.5     54.8
+``reg_addr``    ``cfg_clk``   16    302.1     131.4     422.3    223.6
+``reg_req``     ``cfg_clk``   1     274.1     110.9     405.4    220.1
+``reg_wdata``   ``cfg_clk``   32    -137.7    -83.7     453.5    243.8
+``reg_we``      ``cfg_clk``   1     277.0     112.6     405.1    219.8
+``user_in``     ``user_clk``  128   -223.8    -138.2    380.8    219.0
+``user_rst_n``  ``user_clk``  1     249.2     128.3     361.0    203.2
 ==============  ============  ====  ========  ========  =======  =======
 
 3 Outputs
@@ -64,10 +65,10 @@ earliest and latest.
 =============  ============  ====  ===========  ===========  =========  =========
 Output         Clock         Bits  Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  ============  ====  ===========  ===========  =========  =========
-``reg_ack``    ``cfg_clk``   1     677.9        349.5        723.2      370.4
-``reg_rdata``  ``cfg_clk``   32    636.4        330.8        1203.1     610.0
-``reg_rdata``  ``user_clk``  32    758.3        400.9        1568.0     810.8
-``user_out``   ``user_clk``  128   589.3        315.5        676.2      355.6
+``reg_ack``    ``cfg_clk``   1     715.4        367.4        749.6      385.8
+``reg_rdata``  ``cfg_clk``   32    690.5        357.6        1244.4     628.4
+``reg_rdata``  ``user_clk``  32    766.2        406.6        1275.1     680.0
+``user_out``   ``user_clk``  128   592.5        317.9        663.9      350.5
 =============  ============  ====  ===========  ===========  =========  =========
 
 4 Paths through the block
@@ -79,9 +80,9 @@ latest.
 =============  =============  ===========  ===========  =========  =========
 From           To             Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  =============  ===========  ===========  =========  =========
-``cfg_rst_n``  ``reg_ack``    120.5        63.1         146.4      73.0
-``cfg_rst_n``  ``reg_rdata``  154.1        84.6         219.7      125.8
-``reg_addr``   ``reg_rdata``  129.6        71.5         282.9      159.0
-``reg_req``    ``reg_rdata``  132.1        73.0         186.4      108.7
-``reg_we``     ``reg_rdata``  131.2        73.6         196.0      113.6
+``cfg_rst_n``  ``reg_ack``    132.5        67.1         148.3      75.3
+``cfg_rst_n``  ``reg_rdata``  174.9        91.3         297.1      155.8
+``reg_addr``   ``reg_rdata``  132.2        73.1         330.3      177.7
+``reg_req``    ``reg_rdata``  139.7        74.1         252.8      134.8
+``reg_we``     ``reg_rdata``  154.7        82.3         272.3      144.2
 =============  =============  ===========  ===========  =========  =========

@@ -95,7 +95,7 @@ that the kit allows.
 
 The static drop at the virus power is given in the following table. The
 top's figures come from the sign-off command's power and drop checks on the
-layout of R18, with each tile at its own 17.72 mW (the tile's power check on
+layout of R23, with each tile at its own 17.72 mW (the tile's power check on
 R17), 144.67 mW in all. The tile's figures come from the tile's power and
 drop checks on R17, fed over its M6 pins.
 
@@ -104,7 +104,7 @@ Level    Rail   Drop      Drop      Share   Worst place
 =======  =====  ========  ========  ======  ===================================
 Tile     VDD    2.38 mV   0.34%     0.8%    A repair buffer at (34.07, 19.17) um
 Tile     VSS    2.26 mV   0.32%     0.8%    A repair buffer at (15.93, 120.42) um
-Top      VDD    7.53 mV   1.08%     1.6%    A tile clock delay buffer in the strip
+Top      VDD    8.51 mV   1.22%     1.6%    A repair buffer in the strip
 Top      VSS    8.65 mV   1.24%     1.6%    The pins of ``u_tile_7``, upper right
 =======  =====  ========  ========  ======  ===================================
 
@@ -118,7 +118,7 @@ Level    Rail   Drop      Drop      Share
 =======  =====  ========  ========  ======
 Tile     VDD    2.97 mV   0.43%     1.0%
 Tile     VSS    2.82 mV   0.40%     1.0%
-Top      VDD    9.41 mV   1.34%     2.0%
+Top      VDD    10.63 mV  1.52%     2.0%
 Top      VSS    10.81 mV  1.54%     2.0%
 Array    VDD    11.61 mV  1.66%     3.0%
 Array    VSS    13.63 mV  1.95%     3.0%
@@ -159,9 +159,10 @@ of such windows with each run.
 
 The maps below show the drop at 1.25 times the virus power in 5 um
 windows, from blue (none) to red (the level's share), with magenta above
-the share, on the layouts of R17 and R18. A tile in the top's maps is drawn
-at the drop at its pins. The release run R19 rebuilt the same layouts and
-drew the same maps, byte for byte, with the same figures.
+the share, on the tile's layout of R17 (rebuilt unchanged in R19 and R22)
+and the top's of R23. A tile in the top's maps is drawn at the drop at its
+pins. The top's VDD drop grew from 1.34% on R18's layout to 1.52% on R23's,
+where the worst cell is an output register of the strip.
 
 .. image:: images/ir_efpga_top_VDD.png
    :alt: Static drop of VDD at the top

@@ -56,8 +56,8 @@ the runs took five times as long.
 2 Results
 =========
 
-The results of the sign-off command's function checks in run R19 are
-given in the following table.
+The results of the sign-off command's function checks in runs R22 (tile)
+and R23 (top) are given in the following table.
 
 =====================================  ==================  ==================
 Check                                  Tile                Top
@@ -66,11 +66,13 @@ Lock, design and bench                 pass                pass
 Mutants, all modules (bar 85%)         100%                96.7%
 Mutants, control logic (bar 70%)       100%                100%
 Coverage (90% lines and branches)      100% and 100%       100% and 100%
-Gate-level simulation                  18 of 18            9 of 18 (open)
+Gate-level simulation                  18 of 18            18 of 18
 =====================================  ==================  ==================
 
-At the top the nine runs of the final netlist pass and the nine of the
-synthesised netlist stop at time 0 (section 4).
+Until R21 the nine runs of the top's synthesised netlist stopped at time 0
+from one random start, because the fabric's live flag could be high before
+the first clock edge. The two reset levels now hold the fabric from
+power-up.
 
 The configuration load has no stall cycle. Without netlist models the nine
 runs take about 27 s together in Verilator.
@@ -79,7 +81,7 @@ runs take about 27 s together in Verilator.
 ================
 
 The project's own checks cover what the sign-off command does not. Their
-results in run R19 are given in the following table.
+results in run R23 are given in the following table.
 
 ========================================  ===============================================================
 Check                                     Result
@@ -93,14 +95,14 @@ Scan shift (``make scan-shift``)          Every chain of the tile and of the top
 Four-state runs (``make four-state``)     Nine of nine on the RTL and on the routed netlists, with no
                                           unknown ``reg_ack`` or ``reg_rdata`` after the power-up reset
                                           and no unknown ``user_out`` once every tile has run
-Flat timing (``make flat-timing``)        Setup 32.9 ps (SS), hold 10.7 ps (FF); skew across all
-                                          user-clock registers 82.2 ps at SS against 120 ps, 57.6 ps at
-                                          FF; shortest hop through a switch box 216.4 ps at SS and
-                                          112.1 ps at FF, longer than the skew plus 8 ps
+Flat timing (``make flat-timing``)        Setup 32.9 ps (SS), hold 10.6 ps (FF); skew across all
+                                          user-clock registers 90.8 ps at SS against 120 ps, 62.4 ps at
+                                          FF; shortest hop through a switch box 220.5 ps at SS and
+                                          111.4 ps at FF, longer than the skew plus 8 ps
 Loop check (``make check-loops``)         The break points cut every loop; the hold gates alone do too
 Equivalence (``make equivalence``)        Both levels' last netlists proved equal to the RTL
-Idle power (``make idle-power``)          1.450 mW idle against 129.8 mW virus for the eight tiles and the
-                                          top, 1.12%; in the virus window all 1,536 slice flops and all 64
+Idle power (``make idle-power``)          1.465 mW idle against 129.8 mW virus for the eight tiles and the
+                                          top, 1.13%; in the virus window all 1,536 slice flops and all 64
                                           carry-ins and carry-outs toggle once a cycle
 Drop maps (``make ir-maps``)              At 1.25 times the virus power the worst cell of the array drops
                                           1.66% on VDD and 1.95% on VSS against 3%, and no 5 um window is

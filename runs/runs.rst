@@ -51,6 +51,10 @@ R19  Top    Sign-off            43.0      \-        11.4  \-        0       6,95
 R20  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
 R21  Top    GDS                 43.2      0.0       10.9  0         0       6,837
 R21  Top    Sign-off            42.9      \-        10.3  \-        0       6,837
+R22  Tile   Sign-off            6.4       \-        10.1  \-        0       44,525
+R22  Top    Sign-off            42.9      \-        10.3  \-        0       6,837
+R23  Top    GDS                 44.8      0.0       11.1  0         0       6,855
+R23  Top    Sign-off            45.4      \-        10.1  \-        0       6,855
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -61,7 +65,9 @@ own worst slack over every mode and corner, and write their figures to
 and the later runs at four. R06 changed only the halo round the tiles and
 has no record of its own (R05 describes it). R19 is ``make signoff`` from a
 clean checkout, and rebuilt the layouts of R17 and R18 unchanged; R20 is
-the tile's sign-off run again on R19's build, and its record is R19's.
+the tile's sign-off run again on R19's build, and its record is R19's. R22
+is ``make signoff`` from a clean checkout after the reset level was added,
+and R23 the top laid out again after its timing exception was changed.
 Overflow counts the gcell edges short of tracks after global routing; the
 tracks over capacity that detailed routing absorbs are given in the
 records.
@@ -90,3 +96,4 @@ records.
    r18_top_signoff
    r19_release_signoff
    r21_reset_level
+   r22_release_signoff

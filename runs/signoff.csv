@@ -24,16 +24,17 @@ efpga_top,bench_idle_end_ns,11915.3
 efpga_top,bench_idle_start_ns,5683.3
 efpga_top,bench_virus_end_ns,7775.3
 efpga_top,bench_virus_start_ns,5691.3
-efpga_top,cell_area_um2,831.439
+efpga_top,cell_area_um2,818.871
 efpga_top,core_area_um2,99989.2
 efpga_top,die_area_um2,101360
-efpga_top,excepted_endpoints,4802
-efpga_top,exceptions,12
-efpga_top,hold_slack_ns,0.010256
-efpga_top,max_delays_ns,36.856
+efpga_top,excepted_endpoints,4809
+efpga_top,exceptions,13
+efpga_top,hold_slack_ns,0.01007
+efpga_top,max_delays_ns,14.952
+efpga_top,multicycles,3
 efpga_top,period_ns,0.952
-efpga_top,power_mw,144.589
-efpga_top,setup_slack_ns,0.042942
+efpga_top,power_mw,144.666
+efpga_top,setup_slack_ns,0.045392
 efpga_top,synth_cells,3161
 efpga_top,timed_endpoints,7985
-efpga_top,wire_length_um,142152
+efpga_top,wire_length_um,142864
