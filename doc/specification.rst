@@ -214,8 +214,9 @@ write or shift data otherwise.
 3.7 Configuration bits
 ----------------------
 
-Every LUT, routing and mode bit is a flop. A cluster's 1,395 bits are laid
-out as follows, with offsets within the cluster.
+Every LUT, routing and mode bit is a flop, stored as section 4 gives. A
+cluster's 1,395 bits are laid out as follows, with offsets within the
+cluster.
 
 =============  =====  ======================================================
 Offset         Bits   Field
@@ -284,6 +285,22 @@ Frames are loaded in order, frame 0 first. On each shift, bit ``c`` of
 leaves on ``cfg_frame_out``. After ``CHAIN_DEPTH`` shifts the first frame
 loaded stands at the far end, so frames leave in the order in which they
 were loaded.
+
+The kit's flops have only an inverted output, so the chains hold the bits
+of every odd position inverted. The flop at tile bit ``b`` stores the
+complement of its bit when ``floor(b / 32)`` is odd, and the bit itself
+when it is even; the padding flops follow the same rule. A shift moves each
+bit by one frame, so every bit changes its stored form on each shift, and
+the inverted output of one flop drives the data input of the next with no
+inverter between them. The tile's frame ports carry true values: frame
+``CHAIN_DEPTH - 1`` (174 at four clusters) and frame 0 are even, so
+``cfg_frame_in`` enters and ``cfg_frame_out`` leaves as it is.
+
+The logic of the tile reads the true value of every bit. A user write or
+shift of a memory slice's LUT bits stores the true value in the form of
+the bit's position. The stored form is not visible at any port: the frame
+format, the bitstreams and readback are those of a chain that stores every
+bit as it is.
 
 5 Top
 =====

@@ -4,7 +4,9 @@
 
 module efpga_cluster
   import efpga_pkg::*;
-(
+#(
+  parameter int CHAIN_BASE = 0
+) (
   input  logic                    user_clk,
   input  logic                    cfg_clk,
   input  logic                    user_rst,
@@ -30,16 +32,22 @@ module efpga_cluster
   localparam int ENABLE_OFFSET = SBOX_OFFSET + SBOX_BITS;
   localparam int MODE_OFFSET   = ENABLE_OFFSET + 1;
 
+  localparam logic [CHAIN_BITS-1:0] INVERTED = stored_inverted(CHAIN_BASE);
+
   logic       cluster_enable;
   logic [1:0] memory_mode;
+  logic       enable_stored;
+  logic [1:0] mode_stored;
 
   always_ff @(posedge cfg_clk) begin
-    cluster_enable <= config_next[ENABLE_OFFSET];
-    memory_mode    <= config_next[MODE_OFFSET +: 2];
+    enable_stored <= config_next[ENABLE_OFFSET];
+    mode_stored   <= config_next[MODE_OFFSET +: 2];
   end
 
-  assign config_bits[ENABLE_OFFSET]   = cluster_enable;
-  assign config_bits[MODE_OFFSET +: 2] = memory_mode;
+  assign config_bits[ENABLE_OFFSET]    = enable_stored;
+  assign config_bits[MODE_OFFSET +: 2] = mode_stored;
+  assign cluster_enable = enable_stored ^ INVERTED[ENABLE_OFFSET];
+  assign memory_mode    = mode_stored ^ INVERTED[MODE_OFFSET +: 2];
 
   // ==========================================================================
   // Clocks
@@ -100,7 +108,8 @@ module efpga_cluster
     localparam int ROUTED = 35 * s;
 
     efpga_slice #(
-      .MEM (s == 0)
+      .MEM        (s == 0),
+      .CHAIN_BASE (CHAIN_BASE + SLICE_BITS * s)
     ) u_slice (
       .cfg_clk             (cfg_clk),
       .user_clock          (cluster_clock),
@@ -135,7 +144,9 @@ module efpga_cluster
   // Routing
   // ==========================================================================
 
-  efpga_xbar u_xbar (
+  efpga_xbar #(
+    .CHAIN_BASE (CHAIN_BASE + XBAR_OFFSET)
+  ) u_xbar (
     .cfg_clk         (cfg_clk),
     .config_next     (config_next[XBAR_OFFSET +: XBAR_BITS]),
     .config_bits     (config_bits[XBAR_OFFSET +: XBAR_BITS]),
@@ -144,7 +155,9 @@ module efpga_cluster
     .routed          (routed)
   );
 
-  efpga_sbox u_sbox (
+  efpga_sbox #(
+    .CHAIN_BASE (CHAIN_BASE + SBOX_OFFSET)
+  ) u_sbox (
     .cfg_clk         (cfg_clk),
     .config_next     (config_next[SBOX_OFFSET +: SBOX_BITS]),
     .config_bits     (config_bits[SBOX_OFFSET +: SBOX_BITS]),

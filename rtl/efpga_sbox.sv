@@ -4,7 +4,9 @@
 
 module efpga_sbox
   import efpga_pkg::*;
-(
+#(
+  parameter int CHAIN_BASE = 0
+) (
   input  logic                   cfg_clk,
   input  logic [SBOX_BITS-1:0]   config_next,
   output logic [SBOX_BITS-1:0]   config_bits,
@@ -19,11 +21,16 @@ module efpga_sbox
 
   logic [3:0][TRACKS-1:0][2:0] select;
 
+  localparam logic [CHAIN_BITS-1:0] INVERTED = stored_inverted(CHAIN_BASE);
+
+  logic [SBOX_BITS-1:0] select_stored;
+
   always_ff @(posedge cfg_clk) begin
-    select <= config_next;
+    select_stored <= config_next;
   end
 
-  assign config_bits = select;
+  assign config_bits = select_stored;
+  assign select      = select_stored ^ INVERTED[SBOX_BITS-1:0];
 
   // ==========================================================================
   // Outgoing wires

@@ -5,7 +5,8 @@
 module efpga_slice
   import efpga_pkg::*;
 #(
-  parameter bit MEM = 1'b0
+  parameter bit MEM        = 1'b0,
+  parameter int CHAIN_BASE = 0
 ) (
   input  logic                  cfg_clk,
   input  logic                  user_clock,
@@ -36,19 +37,30 @@ module efpga_slice
   localparam int TABLE_BITS   = 256;
   localparam int CONTROL_BITS = SLICE_BITS - TABLE_BITS;
 
+  // The chain stores the bits of odd frames inverted (efpga_pkg): the
+  // flops hold the stored form, config_bits passes it on to the chain, and
+  // the logic reads the true value.
+  localparam logic [CHAIN_BITS-1:0]   INVERTED         = stored_inverted(CHAIN_BASE);
+  localparam logic [TABLE_BITS-1:0]   TABLE_INVERTED   = INVERTED[TABLE_BITS-1:0];
+  localparam logic [CONTROL_BITS-1:0] CONTROL_INVERTED = INVERTED[SLICE_BITS-1:TABLE_BITS];
+
   logic [3:0][63:0]        truth_table;
-  logic [3:0][63:0]        table_next;
   logic [CONTROL_BITS-1:0] control;
+  logic [TABLE_BITS-1:0]   table_stored;
+  logic [TABLE_BITS-1:0]   table_stored_next;
+  logic [CONTROL_BITS-1:0] control_stored;
 
   always_ff @(posedge cfg_clk) begin
-    control <= config_next[SLICE_BITS-1:TABLE_BITS];
+    control_stored <= config_next[SLICE_BITS-1:TABLE_BITS];
   end
 
   always_ff @(posedge table_clock) begin
-    truth_table <= table_next;
+    table_stored <= table_stored_next;
   end
 
-  assign config_bits = {control, truth_table};
+  assign config_bits = {control_stored, table_stored};
+  assign control     = control_stored ^ CONTROL_INVERTED;
+  assign truth_table = table_stored ^ TABLE_INVERTED;
 
   logic [7:0][1:0] data_select;
   logic [7:0]      initial_value;
@@ -98,10 +110,12 @@ module efpga_slice
     // The table clock runs on cfg_clk only while user_rst is high, and for a
     // user write only while it is low, so user_rst alone picks the data.
     // fabric_live would also do, but it comes from a port late in the cycle.
-    assign table_next = user_rst ? config_next[TABLE_BITS-1:0] : user_next;
+    // The chain's data is already in the stored form; a user write or shift
+    // takes the true value into it.
+    assign table_stored_next = user_rst ? config_next[TABLE_BITS-1:0] : user_next ^ TABLE_INVERTED;
   end else begin : gen_table
-    assign srl_mode   = 1'b0;
-    assign table_next = config_next[TABLE_BITS-1:0];
+    assign srl_mode          = 1'b0;
+    assign table_stored_next = config_next[TABLE_BITS-1:0];
   end
 
   // ==========================================================================
@@ -269,10 +283,12 @@ module efpga_slice
   // has three copies to share out the load of its cluster output: copy 0
   // feeds the switch box, copies 1 and 2 the crossbar outputs of slices 0
   // and 1. Every copy holds its own value, so that each has its own gate
-  // in front of it.
+  // in front of it. Synthesis keeps every register (set_keep_registers),
+  // so the copies stay apart without a keep on the stored value, which
+  // would make synthesis build that value from QN with an inverter.
   localparam int COPIES = 3;
 
-  (* keep *) logic [COPIES-1:0][7:0] registered_inverted;
+  logic [COPIES-1:0][7:0] registered_inverted;
 
   for (genvar j = 0; j < 8; j++) begin : gen_flop
     localparam int POSITION = j / 2;

@@ -29,8 +29,6 @@ module efpga_tile
   output logic [SCAN_CHAINS-1:0]         scan_out
 );
 
-  localparam int CHAIN_BITS = FRAME_BITS * CHAIN_DEPTH;
-
   localparam int SOUTH = 0;
   localparam int EAST  = 1;
   localparam int NORTH = 2;
@@ -41,12 +39,20 @@ module efpga_tile
   // ==========================================================================
 
   // On a shift every tile bit b loads bit b + 32 and the last frame loads
-  // cfg_frame_in, so chain_next is the chain moved down by one frame.
+  // cfg_frame_in, so chain_next is the chain moved down by one frame. The
+  // chain holds each bit in its stored form: frames 1, 3, 5 and so on are
+  // stored inverted (efpga_pkg), so a bit moving one frame down changes its
+  // form, and the shift takes each flop's inverted output as it is. The
+  // tile's frame ports carry true values: the frame entering at the last
+  // frame and the frame leaving from frame 0 take the form of their frame.
+  localparam logic [CHAIN_BITS-1:0] INVERTED = stored_inverted(0);
+
   logic [CHAIN_BITS-1:0] chain;
   logic [CHAIN_BITS-1:0] chain_next;
 
-  assign chain_next    = {cfg_frame_in, chain[CHAIN_BITS-1:FRAME_BITS]};
-  assign cfg_frame_out = chain[FRAME_BITS-1:0];
+  assign chain_next    = {cfg_frame_in ^ INVERTED[CHAIN_BITS-1 -: FRAME_BITS],
+                          ~chain[CHAIN_BITS-1:FRAME_BITS]};
+  assign cfg_frame_out = chain[FRAME_BITS-1:0] ^ INVERTED[FRAME_BITS-1:0];
 
   if (CHAIN_BITS > CFG_BITS) begin : gen_padding
     logic [CHAIN_BITS-1:CFG_BITS] padding;
@@ -108,7 +114,9 @@ module efpga_tile
       );
     end
 
-    efpga_cluster u_cluster (
+    efpga_cluster #(
+      .CHAIN_BASE (CLUSTER_BITS * c)
+    ) u_cluster (
       .user_clk    (user_clk),
       .cfg_clk     (cfg_clk),
       .user_rst    (user_rst),

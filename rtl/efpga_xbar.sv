@@ -4,7 +4,9 @@
 
 module efpga_xbar
   import efpga_pkg::*;
-(
+#(
+  parameter int CHAIN_BASE = 0
+) (
   input  logic                    cfg_clk,
   input  logic [XBAR_BITS-1:0]    config_next,
   output logic [XBAR_BITS-1:0]    config_bits,
@@ -21,11 +23,16 @@ module efpga_xbar
 
   logic [XBAR_OUTPUTS-1:0][5:0] select;
 
+  localparam logic [CHAIN_BITS-1:0] INVERTED = stored_inverted(CHAIN_BASE);
+
+  logic [XBAR_BITS-1:0] select_stored;
+
   always_ff @(posedge cfg_clk) begin
-    select <= config_next;
+    select_stored <= config_next;
   end
 
-  assign config_bits = select;
+  assign config_bits = select_stored;
+  assign select      = select_stored ^ INVERTED[XBAR_BITS-1:0];
 
   // ==========================================================================
   // Sources

@@ -146,7 +146,7 @@ load_ff    = 3.0
 # off and the bits shift in the chain.
 [[crossing]]
 scheme = "other"
-from   = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.truth_table"]
+from   = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.table_stored"]
 reason = "memory bits take the user clock alone in user mode and cfg_clk alone while the chains shift, so their paths to the chain's outputs are read only after a mode change"
 
 # Track inputs and user_rst reach the memory bits' write data and enables.
@@ -155,13 +155,13 @@ reason = "memory bits take the user clock alone in user mode and cfg_clk alone w
 [[crossing]]
 scheme = "other"
 from   = ["w_in", "e_in", "s_in", "n_in", "user_rst"]
-to     = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.truth_table"]
+to     = ["gen_cluster*.u_cluster.gen_slice[0].u_slice.table_stored"]
 modes  = ["config"]
 reason = "in config mode the memory gate is closed and the bits load from the chain on cfg_clk, so track data never reaches them"
 
 [[crossing]]
 scheme = "static"
-from   = ["gen_cluster*.u_cluster.u_xbar.select", "gen_cluster*.u_cluster.u_sbox.select", "gen_cluster*.u_cluster.gen_slice*.u_slice.control", "gen_cluster*.u_cluster.cluster_enable"]
+from   = ["gen_cluster*.u_cluster.u_xbar.select_stored", "gen_cluster*.u_cluster.u_sbox.select_stored", "gen_cluster*.u_cluster.gen_slice*.u_slice.control_stored", "gen_cluster*.u_cluster.enable_stored"]
 reason = "configuration bits change only while the top holds every tile's user clock stopped at its root, and stay static through user mode"
 
 # ==========================================================================
