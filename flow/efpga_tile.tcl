@@ -35,6 +35,11 @@ set clock_layers     M4-M6
 set pin_layer_ns     M5
 set pin_layer_ew     M4
 
+# The top's row step and its channel limits, which the tile's height fits
+set array_step_y      8.64
+set array_channel_min 4.0
+set array_channel_max 10.0
+
 # South edge from west to east: half of the track and frame pins, the
 # control pins, then the other half. North pins take the x of their
 # south partners, so that a tile above abuts straight.

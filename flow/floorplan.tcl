@@ -44,6 +44,15 @@ if {$design eq "efpga_tile"} {
   set m           $core_margin
   set die_width   [expr {(6 * $m + sqrt(36 * $m * $m - 8 * (4 * $m * $m - $core_target))) / 4}]
   set die_width   [snap_up $die_width $row_height]
+
+  # The top steps tile rows by whole periods of its pitches with a channel
+  # between rows of at most the array's limit, so a height that leaves no
+  # such step grows until one does.
+  set row_pitch [snap_up [expr {$aspect_ratio * $die_width + $array_channel_min}] $array_step_y]
+  while {$row_pitch - $aspect_ratio * $die_width > $array_channel_max} {
+    set die_width [expr {$die_width + $row_height}]
+    set row_pitch [snap_up [expr {$aspect_ratio * $die_width + $array_channel_min}] $array_step_y]
+  }
   set die_height  [expr {$aspect_ratio * $die_width}]
   set core_width  [expr {$die_width - 2 * $m}]
   set core_height [expr {$die_height - 2 * $m}]
