@@ -16,28 +16,30 @@ module efpga_iob (
   input  logic [127:0] south_out
 );
 
-  logic [127:0] input_register;
-  logic [127:0] output_register;
+  // The kit's flops have only QN, so both registers store the complement,
+  // and QN drives the tiles and the ports with no inverter behind it
+  logic [127:0] input_inverted;
+  logic [127:0] output_inverted;
 
   // Input registers
   always_ff @(posedge clock) begin
     if (!user_rst_n) begin
-      input_register <= '0;
+      input_inverted <= '1;
     end else begin
-      input_register <= user_in;
+      input_inverted <= ~user_in;
     end
   end
 
   // Output registers
   always_ff @(posedge clock) begin
     if (output_clear) begin
-      output_register <= '0;
+      output_inverted <= '1;
     end else begin
-      output_register <= south_out;
+      output_inverted <= ~south_out;
     end
   end
 
-  assign south_in = input_register;
-  assign user_out = output_register;
+  assign south_in = ~input_inverted;
+  assign user_out = ~output_inverted;
 
 endmodule

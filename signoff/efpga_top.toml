@@ -68,7 +68,7 @@ reason = "the tile enables are written with the request and load only on the edg
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tile_*.s_out"]
-to     = ["u_iob.output_register"]
+to     = ["u_iob.output_inverted"]
 reason = "the output registers load 0 while the live flag is low, which holds through config mode while the switch-box bits shift"
 
 [[crossing]]
@@ -79,7 +79,7 @@ reason = "the memory bits at the far end of each chain run on the user clock in 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_iob.input_register"]
+from   = ["u_iob.input_inverted"]
 to     = ["u_tile_*.s_in"]
 modes  = ["config"]
 reason = "the live flag is low through config mode, so fabric_live holds each tile's memory bits on the chain and no track input reaches a register on cfg_clk"
