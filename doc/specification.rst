@@ -287,20 +287,24 @@ loaded stands at the far end, so frames leave in the order in which they
 were loaded.
 
 The kit's flops have only an inverted output, so the chains hold the bits
-of every odd position inverted. The flop at tile bit ``b`` stores the
+of odd frames inverted. The flop at tile bit ``b`` stores the
 complement of its bit when ``floor(b / 32)`` is odd, and the bit itself
 when it is even; the padding flops follow the same rule. A shift moves each
 bit by one frame, so every bit changes its stored form on each shift, and
 the inverted output of one flop drives the data input of the next with no
-inverter between them. The tile's frame ports carry true values: frame
-``CHAIN_DEPTH - 1`` (174 at four clusters) and frame 0 are even, so
-``cfg_frame_in`` enters and ``cfg_frame_out`` leaves as it is.
+inverter between them. The tile's frame ports carry true values. Frame 0
+is even, so ``cfg_frame_out`` leaves as it is. The last frame,
+``CHAIN_DEPTH - 1``, is even at four clusters (frame 174), so
+``cfg_frame_in`` enters as it is. At five to seven clusters it is odd,
+and the tile inverts ``cfg_frame_in`` as it enters.
 
 The logic of the tile reads the true value of every bit. A user write or
 shift of a memory slice's LUT bits stores the true value in the form of
-the bit's position. The stored form is not visible at any port: the frame
-format, the bitstreams and readback are those of a chain that stores every
-bit as it is.
+the bit's position. The stored form is not visible at any functional
+port: the frame format, the bitstreams and readback are those of a chain
+that stores every bit as it is. A scan unload shows the bits of odd frames
+inverted, and a chain of zeros, which no bitstream loads, reads as ones in
+odd frames.
 
 5 Top
 =====
@@ -425,6 +429,11 @@ registered and drive ``user_out[32t+31:32t]``. An input register loads 0 on
 an edge at which ``user_rst_n`` is sampled low. An output register loads 0
 whenever the tile's ``user_rst`` will be high after the edge, so
 ``user_out`` is 0 until the fabric has left its start-up reset.
+
+Both registers store the complement of their value, because the kit's flops
+have only an inverted output. The flop's output then drives the tile or the
+port with no inverter, and the complement at its input comes from the NAND
+with the reset term.
 
 The array's other outer edges are tied off. Incoming west wires of tiles 0
 and 4, incoming east wires of tiles 3 and 7, incoming north wires of tiles 4

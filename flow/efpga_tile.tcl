@@ -114,7 +114,7 @@ set timing_classes {
   {Fixed path 2}    {get_clocks user_clk}                   {get_pins *.u_carry_select.u_cell/Y}  {get_pins *.u_slice.registered*/D}
   {One hop}         {get_clocks user_clk}                   {get_pins *.u_sbox_join.u_cell/B}     {get_pins *.u_slice.registered*/D}
   {Inputs}          {get_ports {s_in* n_in* w_in* e_in*}}  {}                                    {get_pins *.u_slice.registered*/D}
-  {Memory}          {get_cells *table_stored*DFFE*}        {}                                    {get_pins *.u_slice.registered*/D}
+  {Memory}          {get_cells *gen_slice?0?.u_slice.table_stored*} {}                                  {get_pins *.u_slice.registered*/D}
   {Output ports}    {}                                      {}                                    {all_outputs}
   {Configuration}   {get_clocks cfg_clk}                    {}                                    {get_clocks cfg_clk}
 }
