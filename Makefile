@@ -244,13 +244,19 @@ $(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
 bumps: $(TOP_DIR)/2_1_floorplan.odb scripts/bumps.py
 	python3 scripts/bumps.py $(TOP_DIR)/2_1_floorplan.def signoff/efpga_top.toml
 
-# Small pictures for the documents, from the finished levels
-doc-images: $(TILE_DIR)/6_1_fill.odb $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
-	@mkdir -p doc/images
+# Small pictures for the documents, from the finished levels: the overview
+# of each, then its placement, clock trees and supply grid. Display
+# controls and highlights need the viewer up, hence -gui, offscreen.
+doc-images: $(TILE_DIR)/final.def $(TOP_DIR)/final.def flow/picture.tcl flow/level_pictures.tcl
+	@mkdir -p doc/images $(TILE_DIR)/logs $(TOP_DIR)/logs
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TILE) DEF=$(TILE_DIR)/final.def PICTURE=doc/images/$(TILE).png PICTURE_PIXELS=600 \
 	  openroad -no_splash -exit flow/picture.tcl > $(TILE_DIR)/logs/doc_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE=doc/images/$(TOP).png PICTURE_PIXELS=560 \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TILE) DEF=$(TILE_DIR)/final.def PICTURE_PREFIX=doc/images/$(TILE) PICTURE_PIXELS=640 \
+	  openroad -gui -no_settings -no_splash -threads $(THREADS) -exit flow/level_pictures.tcl > $(TILE_DIR)/logs/doc_level_pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE_PREFIX=doc/images/$(TOP) PICTURE_PIXELS=640 \
+	  openroad -gui -no_settings -no_splash -threads $(THREADS) -exit flow/level_pictures.tcl > $(TOP_DIR)/logs/doc_level_pictures.log 2>&1
 
 # --------------------------------------------------------------------------
 # Static drop maps
