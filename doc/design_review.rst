@@ -309,3 +309,110 @@ are given in the following table.
      - Section 5.4 rewritten. The gate stands in the wrapper
        ``efpga_reset_hold`` as ``u_cell``.
      - Document and RTL.
+
+4 Stored form review
+====================
+
+Release 1.2 recovers area from the kit's flops, which have only an inverted
+output. The configuration chains store the bits of odd frames inverted, so
+that each shift takes a flop's inverted output as it is, and the logic reads
+the true value through a constant mask (specification, section 4). The user
+port registers store their complement (section 5.5). Each change was
+reviewed by one reviewer who had no part in it, against the requirements
+and the specification alone. The reviewer of the chain also ran the locked
+testbench and a side-by-side harness of the old and new tile at four to
+seven clusters: every stored bit against its frame's parity, the value that
+the logic reads for every field, readback by recirculation, and 500 user
+cycles with RAM writes and SRL shifts, from three seeds at each size, with
+no error; the same harness with the mask left off the user write failed
+with 4,562 errors. The harness is not part of the project. The findings and
+their disposition are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - SF-1
+     - The timing report's memory class named the table flops as enable
+       flops. With the mask on the hold path they are plain flops, so the
+       class matched no cell and reported paths from any start point.
+     - Minor
+     - The class finds the memory slice's table flops by hierarchy.
+     - The tile's stage reports of R25.
+   * - SF-2
+     - The specification called the last frame even. It is even at four
+       clusters only. At five to seven it is odd, and the tile inverts
+       ``cfg_frame_in`` as it enters, which the RTL already does.
+     - Minor
+     - Section 4 corrected.
+     - Document only. The harness passed at four to seven clusters.
+   * - SF-3
+     - A scan unload of a configured tile shows the bits of odd frames
+       inverted, so "not visible at any port" was too broad.
+     - Note
+     - Section 4 says "functional port" and names the scan unload.
+     - Document only.
+   * - SF-4
+     - A chain of zeros, as a simulation from a zero state gives, reads as
+       ones in odd frames, so clusters 0 and 1 of a tile read as enabled
+       with ``memory_mode`` 3. No bitstream loads zeros into every flop,
+       and the specification gives no power-up contents.
+     - Note
+     - Section 4 says so. The fabric is held by the reset levels from
+       power-up in either case.
+     - Document only.
+   * - SF-5
+     - Readback passes only through the stored form, so the testbench
+       cannot see a wrong mask on a bit that none of its cases uses in
+       user mode.
+     - Note
+     - None for the change. The reviewer's harness checked every mask bit
+       at four to seven clusters.
+     - Listed as a known miss in the verification plan.
+   * - IO-1
+     - A scan unload of the top's user-clock chains shows the port
+       registers' stored complement, which section 5.5 did not say.
+     - Minor
+     - Section 5.5 says so.
+     - Document only.
+   * - IO-2
+     - The port timing document and the README's port figures were those
+       of the old netlist, whose input register had an AND before it and
+       whose output register an inverter behind it.
+     - Minor
+     - Both are written again from the release run's views.
+     - ``make port-timing`` on R25's build.
+   * - IO-3
+     - A wrong reset value of the input registers passes every case, since
+       no flop or output captures it; the same held before the change.
+     - Note
+     - The reviewer proved the old and new I/O block equal at their ports
+       from the first edge on, for any sequence of the reset and the
+       clear.
+     - Listed as a known miss in the verification plan.
+   * - IO-4
+     - A simulation from a zero state shows ones on ``user_out`` and on the
+       tiles' south inputs before the first edge, where the old registers
+       showed zeros.
+     - Note
+     - The interface description says that ``user_out`` is undefined before
+       the first edge after power-up.
+     - Document only.
+   * - IO-5
+     - The output register's NAND takes the inverse of the clear, not the
+       clear.
+     - Note
+     - Section 5.5 corrected.
+     - Document only.
+   * - IO-6
+     - Both changes came after the RTL freeze.
+     - Note
+     - Each names its reason in its commit, and the README lists them. They
+       are not an ECO: release 1.2 lays both levels out again on a new
+       outline, so there is no frozen database to patch.
+     - Document only.

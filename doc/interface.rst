@@ -50,7 +50,8 @@ seen on ``user_out`` from edge ``e+2``.
 ``user_out`` is 0 while the array is not in user mode and until the
 start-up reset of each entry into user mode has ended. It is also 0 from the
 first edge at which ``user_rst_n`` is sampled low until one edge after the
-first edge at which it is sampled high again.
+first edge at which it is sampled high again. Before the first ``user_clk``
+edge after power-up, ``user_out`` is undefined.
 
 3 Register port
 ===============

@@ -432,8 +432,10 @@ whenever the tile's ``user_rst`` will be high after the edge, so
 
 Both registers store the complement of their value, because the kit's flops
 have only an inverted output. The flop's output then drives the tile or the
-port with no inverter, and the complement at its input comes from the NAND
-with the reset term.
+port buffer with no inverter, and the complement at its input comes from a
+NAND of the data with ``user_rst_n`` (input) or with the inverse of the
+clear (output). A scan unload of the top's user-clock chains shows both
+registers' stored complement.
 
 The array's other outer edges are tied off. Incoming west wires of tiles 0
 and 4, incoming east wires of tiles 3 and 7, incoming north wires of tiles 4

@@ -155,3 +155,14 @@ command's runs.
   shift simulation does not observe a fault of that gate. A functional run
   sees the gate stuck at 1 only when a random start raises both flags
   behind ``fabric_live``.
+* An input register's reset value is held only between the edges that
+  sample ``user_rst_n`` low and the fabric's start-up reset, and no flop
+  or output captures it there, so a wrong reset value of the input
+  registers passes every case. The review of the port registers' stored
+  form proved the old and new ``efpga_iob`` equal at their ports from the
+  first edge on, outside the project.
+* The configuration chains store the bits of odd frames inverted, and
+  readback passes only through that stored form. A wrong mask on a bit
+  that no case uses in user mode would therefore pass every run. The
+  review of the change checked every mask bit with a harness outside the
+  project (plan review record, section 4).
