@@ -1,14 +1,14 @@
 # ==========================================================================
-# balance_tile_clocks.tcl: delay buffers before the early tile clock pins
+# balance_tile_clocks.tcl: tile clock pins and the strip's delay chain
 # ==========================================================================
 
 # Without a trunk of its own the tree builder gave each tile's gated
 # branch its own tree and evened them out only by the depth of the gates
 # in the root's tree, which left the pins 50 ps apart at SS (R12). Buffers
 # go in front of the early pins, one a round, until every pin lies within
-# the tolerance of the latest. Over the trunk of clock_trunk.tcl the
-# builder evens out the pins itself, and a round only catches a pin that
-# it leaves early.
+# the tolerance of the latest. The trunk of clock_trunk.tcl evens out
+# the pins with held cells, and a round only catches a pin that it
+# leaves early.
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -104,125 +104,133 @@ if {![llength $strip_registers]} {
   error "strip clocks: no strip register on $tile_clock_pin"
 }
 
-# Whether a clock net reaches a clock gate or a tile below it
-proc reaches_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
-      return 1
-    }
-    if {[$master isSequential]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_gate [$output getNet]]} {
-        return 1
+# Stages of the strip's delay chain, in order from the root
+proc strip_chain {} {
+  set stages {}
+  set next {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match strip_clock_chain* [$inst getName]]} {
+      lappend stages $inst
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set next [[$iterm getInst] getName] $inst
+        }
       }
     }
   }
-  return 0
-}
-
-# Load pins, net by net, of the branches that hold only strip registers
-proc strip_branches {net} {
-  set branches {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set output_net "NULL"
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} {
-        set output_net [$output getNet]
+  set ordered {}
+  foreach inst $stages {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
       }
     }
-    if {[$master isSequential] || $output_net eq "NULL" || ![reaches_gate $output_net]} {
-      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-    } else {
-      set branches [concat $branches [strip_branches $output_net]]
+    if {![string match strip_clock_chain* $driver]} {
+      set ordered [list $inst]
     }
   }
-  if {[llength $loads]} {
-    lappend branches [list [$net getName] $loads]
+  while {[llength $ordered] && [dict exists $next [[lindex $ordered end] getName]]} {
+    lappend ordered [dict get $next [[lindex $ordered end] getName]]
   }
-  return $branches
+  return $ordered
 }
 
-# While they are early, a buffer goes in front of every branch that holds
-# only strip registers. While they are late, the first buffer of each
-# such branch's delay chain goes. A round that would turn the other way
-# ends the trim, so it cannot swing between two stages.
-set strip_buffers {}
-set strip_removed 0
-set direction 0
-for {set round 0} {$round < $tile_clock_rounds} {incr round} {
+# Mean SS arrival of the strip's registers, and the aim: the tiles' mean
+# pin arrival, the tile's insertion and the offset for routing
+proc strip_arrivals {} {
+  global pins strip_registers tile_clock_pin scene tile_insertion strip_clock_offset
   estimate_parasitics -placement
   set pin_sum 0.0
   foreach pin $pins {
     set pin_sum [expr {$pin_sum + [tile_pin_arrival [get_pins $pin] $tile_clock_pin $scene]}]
   }
-  set target [expr {$pin_sum / [llength $pins] + $tile_insertion}]
   set strip_sum 0.0
   foreach pin $strip_registers {
     set strip_sum [expr {$strip_sum + [tile_pin_arrival [get_pins $pin] $tile_clock_pin $scene]}]
   }
-  set strip_mean [expr {$strip_sum / [llength $strip_registers]}]
-  puts [format "strip clocks: round %d, strip registers at %.1f ps, tile registers at %.1f ps (%s)" \
-    $round $strip_mean $target $scene]
-  if {abs($target - $strip_mean) <= $strip_clock_tolerance} {
+  return [list [expr {$strip_sum / [llength $strip_registers]}] \
+    [expr {$pin_sum / [llength $pins] + $tile_insertion + $strip_clock_offset}]]
+}
+
+# Whole stages at the chain's end first, one a round, until the strip's
+# registers lie no earlier than the band and less than a stage late.
+# A round that would turn the other way ends it, so it cannot swing.
+set stages_added   0
+set stages_removed 0
+set direction 0
+for {set round 0} {$round < $tile_clock_rounds} {incr round} {
+  lassign [strip_arrivals] strip_mean target
+  set chain [strip_chain]
+  puts [format "strip clocks: round %d, %d chain stages, strip registers at %.1f ps, aim %.1f ps (%s)" \
+    $round [llength $chain] $strip_mean $target $scene]
+  if {$strip_mean < $target - $strip_clock_band} {
+    set step 1
+  } elseif {$strip_mean > $target + $strip_clock_tolerance} {
+    set step -1
+  } else {
     break
   }
-  set step [expr {$strip_mean > $target ? -1 : 1}]
   if {$direction != 0 && $step != $direction} {
     break
   }
   set direction $step
 
-  set root_net [[$block findBTerm $tile_clock_pin] getNet]
+  # The last stage's loads go over to its input net, or to a new stage.
+  # Both nets stay held against the builder.
+  set last      [lindex $chain end]
+  set input_net [[$last findITerm A] getNet]
+  set last_net  [[$last findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$last_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
   if {$step < 0} {
-    # Chain buffers that alone feed a branch
-    set chain_buffers {}
-    foreach branch [strip_branches $root_net] {
-      lassign $branch net_name loads
-      set inst [[$block findITerm [lindex $loads 0]] getInst]
-      if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        lappend chain_buffers [$inst getName]
-      }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
     }
-    # remove_buffers without cells strips every buffer of the design
-    if {![llength $chain_buffers]} {
-      break
-    }
-    remove_buffers [get_cells $chain_buffers]
-    incr strip_removed [llength $chain_buffers]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $last_net
+    incr stages_removed
     continue
   }
+  unset_dont_touch [get_nets [$last_net getName]]
+  lassign [$last getLocation] x y
+  set buffer [insert_buffer -buffer_cell $strip_delay_cell \
+    -load_pins [get_pins [lmap iterm $loads {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name strip_clock_chain -net_name strip_clock_chain]
+  set inst [$block findInst [get_full_name $buffer]]
+  [$block findGroup strip] addInst $inst
+  set_dont_touch $buffer
+  set_dont_touch [get_nets [$last_net getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  incr stages_added
+}
 
-  foreach branch [strip_branches $root_net] {
-    lassign $branch net_name loads
-    set first [$block findITerm [lindex $loads 0]]
-    lassign [$first getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $tile_clock_delay_cell -load_pins [get_pins $loads] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name strip_clock_delay -net_name strip_clock_delay]
-    lappend strip_buffers $buffer
+# Then stages from the chain's end go up the sizes, each faster than the
+# last, one step a round, until the strip lies within the band
+set resized 0
+set chain [strip_chain]
+lassign [strip_arrivals] strip_mean target
+for {set index [expr {[llength $chain] - 1}]} {$index >= 0 && $strip_mean > $target + $strip_clock_band} {incr index -1} {
+  set name [[lindex $chain $index] getName]
+  set size [lsearch $strip_delay_sizes [[[lindex $chain $index] getMaster] getName]]
+  while {$size + 1 < [llength $strip_delay_sizes] && $strip_mean > $target + $strip_clock_band} {
+    incr size
+    unset_dont_touch [get_cells $name]
+    replace_cell [get_cells $name] [lindex $strip_delay_sizes $size]
+    set_dont_touch [get_cells $name]
+    incr resized
+    lassign [strip_arrivals] strip_mean target
   }
 }
-if {[llength $strip_buffers]} {
+puts [format "strip clocks: %d chain stages, %d added, %d removed, %d resized, strip registers at %.1f ps, aim %.1f ps" \
+  [llength [strip_chain]] $stages_added $stages_removed $resized $strip_mean $target]
+if {$stages_added || $resized} {
   source flow/fence_strip.tcl
   detailed_placement
-  foreach buffer $strip_buffers {
-    [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
-  }
 }
-puts "strip clocks: [llength $strip_buffers] delay buffers, $strip_removed chain buffers removed"

@@ -6,9 +6,15 @@
 # any of its insertion delay, and the derates of flat timing then act on
 # the whole of it. Here the root gates are placed under their column of
 # tiles, and an H-tree of held buffers over the strip carries the clock
-# from the port to the columns. The builder then makes only the rest: the
-# strip's delay up to the tiles' registers, the trees of its taps, the
-# repeaters up to the upper row, and the delay that evens out the rows.
+# from the port to the columns. The tile branches, the repeaters up to the
+# upper row and the strip's delay up to the tiles' registers are held
+# cells too, and their nets are held, so that the builder makes only the
+# trees of the strip's taps.
+#
+# Left to the builder, those parts changed with every top netlist: the
+# strip's delay chain came out one stage short in R22 (8 stages against
+# 9), and the flat skew moved between 82.2 and 104.2 ps over R19, R22 and
+# R23 with the tile layout unchanged.
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -87,18 +93,38 @@ foreach iterm [$root_net getITerms] {
 # buffer of the same cell after it. The strip's tap stands at the column's
 # x and at the mean height of its registers.
 set strip_taps {}
+set gate_cells {}
 set column_nodes {}
 set tap_nodes {}
 foreach column_x $column_xs {
   set x [microns $column_x]
   set column_loads {}
   set gate_x [expr {$x - $clock_gate_spacing / 2.0}]
+  set upper 0
   foreach entry [lsort -real -index 0 [dict get $columns $column_x]] {
     lassign $entry pin_y tile gate
     place_inst -name $gate -location [list $gate_x $gate_y] -status PLACED
     trunk_buffer $tile_drive_cell [list $tile/$tile_clock_pin] $gate_x [expr {$gate_y - $row_height}] tile_clock_drive
-    lappend column_loads $gate/CLK
+
+    # Upper row: a repeater below the pin, at the end of the wire over the
+    # lower tile. Lower row: a short chain before the gate, of about the
+    # repeater's delay.
+    set head $gate/CLK
+    if {$upper} {
+      set repeat_y [expr {$pin_y - $macro_halo - $row_height}]
+      trunk_buffer $tile_repeat_cell [list $tile/$tile_clock_pin] $x $repeat_y tile_clock_repeat
+    } else {
+      for {set step 0} {$step < $tile_match_stages} {incr step} {
+        set match [trunk_buffer $tile_match_cell [list $gate/CLK] $gate_x [expr {$gate_y + $row_height}] tile_clock_match]
+        if {!$step} {
+          set head $match/A
+        }
+      }
+    }
+    lappend gate_cells $gate
+    lappend column_loads $head
     set gate_x [expr {$gate_x + $clock_gate_spacing}]
+    set upper 1
   }
 
   set loads [dict get $strip_loads $column_x]
@@ -152,13 +178,46 @@ foreach tap $strip_taps {
 }
 set strip_tree_y [microns [expr {[tcl::mathop::+ {*}$tap_heights] / double([llength $tap_heights])}]]
 set strip_root [h_tree $tap_nodes $strip_tree_y strip_clock_branch]
+
+# --------------------------------------------------------------------------
+# Strip delay chain
+# --------------------------------------------------------------------------
+
+# A fixed chain before the strip's tree stands for the tile's insertion
+# delay. balance_tile_clocks.tcl adds or takes off whole stages at its end.
+set root_x [expr {([microns [lindex $column_xs 0]] + [microns [lindex $column_xs end]]) / 2.0}]
+set chain_y [expr {$strip_tree_y + $row_height}]
+for {set step 0} {$step < $strip_delay_stages} {incr step} {
+  set strip_root [trunk_buffer $strip_delay_cell [list $strip_root] $root_x $chain_y strip_clock_chain]/A
+}
 h_tree $column_nodes $trunk_y clock_branch $strip_root
 
 # Held in the strip, so that neither the tree builder nor repair rebuilds
-# them, and legalized there with the rest of the strip
+# them, and legalized there with the rest of the strip. The upper row's
+# repeaters stand in the channel below their tiles, outside the strip.
 set strip_group [$block findGroup strip]
 foreach name $trunk_cells {
-  $strip_group addInst [$block findInst $name]
+  set inst [$block findInst $name]
+  if {![string match tile_clock_repeat* $name]} {
+    $strip_group addInst $inst
+  }
   set_dont_touch [get_cells $name]
+}
+
+# Trunk nets held too: the builder otherwise buffers the nets that held
+# cells drive. The taps' nets to the strip's registers stay free.
+set held_nets [list $root_net]
+foreach name [concat $trunk_cells $gate_cells] {
+  if {[string match strip_clock_tap* $name]} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend held_nets [$iterm getNet]
+    }
+  }
+}
+foreach net $held_nets {
+  set_dont_touch [get_nets [$net getName]]
 }
 puts "clock trunk: [llength $column_xs] columns, [llength $trunk_cells] buffers"

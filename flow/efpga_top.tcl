@@ -153,6 +153,18 @@ set tile_drive_cell    BUFx16f_ASAP7_75t_R
 set clock_gate_spacing 3.0
 set clock_trunk_drop   2.16
 
+# Tile branches of held cells. The builder had put a BUFx12f below each
+# upper pin and two BUFx2 before each lower gate, in R19, R22 and R23
+# alike, but at places and on wires of its own each time.
+set tile_repeat_cell   BUFx12f_ASAP7_75t_R
+set tile_match_cell    BUFx2_ASAP7_75t_R
+set tile_match_stages  2
+
+# Strip delay chain of held cells, in place of the builder's chain of 8 or
+# 9 mixed stages
+set strip_delay_cell   BUFx4_ASAP7_75t_R
+set strip_delay_stages 9
+
 # The root gates' test enables then span the strip, and test_mode is held
 # in the functional modes, so repair after the tree frees it as it does
 # the scan enable. Held, it left them at 365 ps of slew at SS.
@@ -165,12 +177,16 @@ set tile_clock_delay_cell BUFx4_ASAP7_75t_R
 set tile_clock_tolerance  20
 set tile_clock_rounds     6
 
-# The tree builder delays the strip's registers by the tile's insertion
-# delay in its view, and leaves them within about 20 ps of the tiles'
-# registers. A stage of its delay chain is about 30 ps at SS, and trimming
-# one from 18.6 ps late left them 22 ps early after routing, so the strip
-# is trimmed only beyond 20 ps either way.
-set strip_clock_tolerance 20
+# The strip's chain is trimmed at SS by whole stages, to less than a
+# stage (about 36 ps) late, and then by faster sizes of its stages, about
+# 5 ps a step, to within the band. The aim is set 10 ps late: from the
+# tree's estimate to the extracted top, the strip came 10.3 ps earlier
+# against the tile pins on R23's netlist over the held trunk (16 to 17 ps
+# over the builder's chain in R19, R22 and R23).
+set strip_clock_tolerance 36
+set strip_clock_band      5
+set strip_clock_offset    10
+set strip_delay_sizes     {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # --------------------------------------------------------------------------
 # Routing
