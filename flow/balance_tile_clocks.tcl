@@ -197,6 +197,16 @@ for {set round 0} {$round < $tile_clock_rounds} {incr round} {
     incr stages_removed
     continue
   }
+  # The repair refuses a held load, so the held branch cells behind the
+  # chain are freed for the insertion and held again after it
+  set held_loads {}
+  foreach iterm $loads {
+    set load_inst [$iterm getInst]
+    if {[$load_inst isDoNotTouch]} {
+      lappend held_loads [$load_inst getName]
+      unset_dont_touch [get_cells [$load_inst getName]]
+    }
+  }
   unset_dont_touch [get_nets [$last_net getName]]
   lassign [$last getLocation] x y
   set buffer [insert_buffer -buffer_cell $strip_delay_cell \
@@ -208,6 +218,9 @@ for {set round 0} {$round < $tile_clock_rounds} {incr round} {
   set_dont_touch $buffer
   set_dont_touch [get_nets [$last_net getName]]
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  foreach name $held_loads {
+    set_dont_touch [get_cells $name]
+  }
   incr stages_added
 }
 
