@@ -25,7 +25,7 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 INVERTER = re.compile(r"^INV")
 BUFFER = re.compile(r"^(BUF|HB)")
 CLOCK_MASTER = re.compile(r"^ICG")
-CLOCK_NAME = re.compile(r"(^|[./])(clkbuf|clkload|clock_trunk|trunk)|u_(cluster|memory)_gate\.u_cell|u_memory_clock_or\.u_cell|u_clk_root\.")
+CLOCK_NAME = re.compile(r"(^|[./])(clkbuf|clkload|clock_trunk|trunk|strip_clock_|tile_clock_|clock_branch)|u_(cluster|memory)_gate\.u_cell|u_memory_clock_or\.u_cell|u_clk_root\.")
 
 NETLIST_CELL = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(", re.M)
 NETLIST_SKIP = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}

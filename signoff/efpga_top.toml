@@ -117,13 +117,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ==========================================================================
 
 # Each tile takes the power of the tile's own check over the same window,
-# 17.72 mW for u_tile_1 on the layout of R17.
+# 18.21 mW on the layout of R24.
 [power]
 mode     = "user"
 workload = "test=workload"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
-macro_mw.efpga_tile = 17.72
+macro_mw.efpga_tile = 18.21
 
 # The package's bumps, 50 um apart over the whole outline and alternating
 # VDD and VSS, the first (VDD) centred 25 um from the die's south-west
