@@ -52,11 +52,32 @@ The plan allows 4 to 7 clusters per tile, and names 6. The first
 synthesis of the tile at six clusters gave 67,825 cells (8,480 registers),
 about 11,300 a cluster, against the plan's 35,000 a tile. The cost lies in
 the 71 full 64-input crossbar muxes of each cluster, about 62 cells each,
-since ASAP7 has no mux cells, and in one inverter behind each QN-only flop.
-Eight tiles must come nearest 310,000 cells less the top's own count, which
-gives ``N_CLUSTERS`` = 4 (about 45,000 cells a tile). The figure of 310,000
-is therefore exceeded by about 17% (362,361 placed cells in run R14, taps
-and fill excluded), and no unit is shrunk to meet it.
+since ASAP7 has no mux cells, and in the decoders of the crossbar's and the
+switch box's selects, which need every select bit in both polarities. Eight
+tiles must come nearest 310,000 cells less the top's own count, which gives
+``N_CLUSTERS`` = 4.
+
+Release 1.2 stores the configuration bits of odd frames and the user port
+registers inverted (sections 4 and 5.5), which removes the inverter that
+each kit flop's QN otherwise needed for the chain shift. The cells by class
+are given in the following table, placed and routed, taps and fill
+excluded (runs R23 and R24).
+
+=====================  ===========  ===========  ===========  ===========
+Class                  Tile, 1.1    Tile, 1.2    Array, 1.1   Array, 1.2
+=====================  ===========  ===========  ===========  ===========
+Flops                  5,792        5,792        47,164       47,164
+Inverters              7,300        6,724        59,251       54,393
+Buffers                2,597        2,414        23,714       22,520
+Clock cells            320          238          2,690        2,030
+Logic                  28,516       27,665       230,236      223,429
+Total                  44,525       42,833       363,055      349,536
+=====================  ===========  ===========  ===========  ===========
+
+The crossbar's and switch box's 3,240 select flops a tile still drive an
+inverter each, for the decoders. At four clusters the array has 349,536
+cells, 13% above 310,000. Three clusters would give about 264,000, so four
+remains the nearest, and no unit is shrunk to meet the figure.
 
 3 Tile
 ======
@@ -584,9 +605,19 @@ the OR gate of the reset levels is not observed by the scan patterns.
 
 The tile is sized from its synthesized and scan-swapped cell area at 62%
 utilization, in a rectangle twice as tall as wide, with its sides on whole
-track and row pitches. At four clusters this gives 69.12 by 138.24 um with
-61.6% of the core filled at the floorplan (run R04). The clusters fall into
-column order, cluster 0 at the south, without placement regions.
+track and row pitches. The width is rounded up to a multiple of 0.27 um (a
+row and five sites), and the height is twice the width. The top steps its
+rows of tiles by whole periods of 8.64 um with a channel of 4 to 10 um
+between them, so a height that leaves no such step grows by 0.54 um at a
+time until one does.
+
+In release 1.2 the cell area after the scan swap is 5,500.6 um2. At 62%
+the width is 68.31 um and the height 136.62 um, which leaves the top a
+channel of 10.26 um on its step of 146.88 um. One more step gives 68.58 by
+137.16 um with a channel of 9.72 um, and the cells fill 61.3% of the core
+at the floorplan (run R24). Release 1.1 was 68.85 by 137.70 um. The
+clusters fall into column order, cluster 0 at the south, without placement
+regions.
 
 The pins lie on the edges that the plan gives them. The south edge carries
 the clocks, ``user_rst``, ``fabric_live``, the frame ports, ``carry_in``,
@@ -602,14 +633,16 @@ M6.
 
 The eight tiles stand in two rows of four, in orientation R0, on a grid of
 whole track and row pitches. The die's width is two margins of 4.32 um,
-four tiles and three column channels of 9.504 um, which gives 313.632 um.
-Its height is the strip with its gap to row 0 and the margins (38.88 um),
-two tiles and a row channel of 8.64 um, which gives 324.0 um (run R07).
+four tiles and three column channels of 9.612 um, which gives 311.796 um.
+Its height is the strip with its gap to row 0 and the margin (34.56 um), two
+tiles, a row channel of 9.72 um and the top margin of 4.32 um, which gives
+322.92 um (run R24). The die covers 100,685 um2, against 101,360 um2 in
+release 1.1.
 
 The column channels carry each tile's west and east tracks and the upper
 row's nets from the strip. At 4.2 um global routing overflowed there (434
 nets against 372 tracks), and at 8.2 um the detailed router left 457
-violations at the mouth of the middle channel, so the channels take 9.5 um,
+violations at the mouth of the middle channel, so the channels take at least 9.5 um,
 within the 10 um limit, and the strip's gap to row 0 one more row step.
 The channels hold only repeaters, clock buffers, taps and ties. A repair
 buffer stays outside the strip only where its tree joins tiles alone or
@@ -650,25 +683,32 @@ column hang on a tap at the column. The taps are joined by an H-tree of
 their own, which meets the gates' tree at its centre, so that the strip's
 registers share the delay that brings them level with the tiles'
 registers. The wire up to a tile of the upper row runs on M7 over the
-lower tile. These buffers are held, and the tree builder adds only that
-delay, the trees below the taps, a repeater before each pin of the upper
-row and the delay that evens out the two rows. Registers in two halves of
-the array share the clock up to the centre, and the tiles under one pair
-of columns up to its node.
+lower tile. Every cell of this trunk is placed by the flow and held,
+together with its nets: the gates' tree, the two buffers before each lower
+gate, the repeater before each pin of the upper row, and a chain of
+buffers in front of the taps' tree. The tree builder adds only the trees
+below the strip's taps, so the trunk is the same for every netlist.
+Registers in two halves of the array share the clock up to the centre, and
+the tiles under one pair of columns up to its node.
 
 After the tree, a delay buffer is placed in front of each tile clock pin
 that arrives more than 20 ps before the latest at SS, for up to six rounds
-(run R12). The strip's registers are then brought within 20 ps of the
-tiles' mean pin arrival plus the tile's own insertion delay at SS, which
-the tile's clock report gives. While they are early, a delay buffer goes
-in front of each branch that holds only strip registers, and while they
-are late, the first stage of each such branch's delay chain is removed.
+(run R12). The strip's registers are then brought to the tiles' mean pin
+arrival plus the tile's own insertion delay at SS, which the tile's clock
+report gives, and 10 ps that routing adds to the strip over the estimate.
+The chain in front of the taps' tree gains or loses whole stages, and then
+its last stages are sized up, until the strip lies within 5 ps of that aim.
 
-On the layouts of R17 and R18 the shares came out differently from the
-plan, inside the same total. The flat skew at SS in user mode is 82.2 ps,
-of which 14.4 ps is the nominal spread (6.6 ps inside a tile, 6.7 ps between
-tile clock pins), and about 68 ps is on-chip variation on the insertion that
-two registers in different columns do not share, above its planned 50 ps.
+Before the trunk was held, the builder placed the chain and the branch
+buffers anew for each netlist, and the flat skew at SS in user mode moved
+between 82.2 ps (R19), 104.2 ps (R22) and 90.8 ps (R23) on one tile layout.
+With the held trunk it came out 84.1 ps and 84.0 ps on two top netlists of
+release 1.1's tile, and 92.0 ps on release 1.2 (run R24), of which 13.3 ps
+is the nominal spread. The rest is on-chip variation on the insertion that
+two registers in different halves do not share, about 79 ps against the
+planned 50 ps, inside the same total of 120 ps. The tile's own user-clock
+insertion is 310.7 ps at SS in release 1.2, where release 1.1's tile had
+272.3 ps.
 
 A tile's registers on port paths lie within 47.6 ps (5% of the period) of
 their mean arrival. The clock trees are built with bounded skew and a slew
