@@ -116,7 +116,7 @@ Its only open items are the loop cuts of the tool row, 511 in user mode and
 passed on the new netlist. The top, laid out again with the held trunk, ran
 the checks that give the record's figures with ``--record`` (bench, size,
 placement, routing, power, slack, clocks, electrical, corners, parasitics,
-sdc, constrained, exceptions: 14 passed), after each tile's power at the
+sdc, constrained, exceptions: 13 passed), after each tile's power at the
 top was set to the tile's new 18.21 mW. Its whole run is part of R25.
 Equivalence was proved at both levels (``make equivalence``). The flat
 timing, the scan shift and the four-state runs were run on a second build
