@@ -55,6 +55,10 @@ R22  Tile   Sign-off            6.4       \-        10.1  \-        0       44,5
 R22  Top    Sign-off            42.9      \-        10.3  \-        0       6,837
 R23  Top    GDS                 44.8      0.0       11.1  0         0       6,855
 R23  Top    Sign-off            45.4      \-        10.1  \-        0       6,855
+R24  Tile   GDS                 19.8      0.0       7.5   0         0       42,833
+R24  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
+R24  Top    GDS                 56.0      0.0       7.8   0         0       6,872
+R24  Top    Sign-off (partial)  56.9      \-        8.6   \-        \-      6,872
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -68,6 +72,8 @@ clean checkout, and rebuilt the layouts of R17 and R18 unchanged; R20 is
 the tile's sign-off run again on R19's build, and its record is R19's. R22
 is ``make signoff`` from a clean checkout after the reset level was added,
 and R23 the top laid out again after its timing exception was changed.
+R24 is the area recovery of release 1.2 (stored form, reshaped tile, held
+clock trunk).
 Overflow counts the gcell edges short of tracks after global routing; the
 tracks over capacity that detailed routing absorbs are given in the
 records.
@@ -97,3 +103,4 @@ records.
    r19_release_signoff
    r21_reset_level
    r22_release_signoff
+   r24_area_recovery
