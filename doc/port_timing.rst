@@ -7,7 +7,7 @@ Busanport-EFPGA port timing
 ===========================
 
 The figures are read from the block's timing models at SS and FF, which
-``make views`` writes from the layout of run R23, each at its own corner
+``make views`` writes from the layout of run R24, each at its own corner
 from the constraints of mode ``user`` without port drivers. Every table
 is read at a clock transition of 20 ps and a data transition of
 20 ps at the block's pins, and outputs at a load of 3 fF. A bus is
@@ -32,8 +32,8 @@ arrival at any register and the latest, as the models give them.
 ============  ===========  ===========  =========  =========  ==============  ==============
 Clock         Earliest SS  Earliest FF  Latest SS  Latest FF  Min. period SS  Min. period FF
 ============  ===========  ===========  =========  =========  ==============  ==============
-``cfg_clk``   526.7        277.2        605.2      304.9      931.2           461.0
-``user_clk``  443.4        245.5        526.7      295.0      907.2           509.2
+``cfg_clk``   417.6        226.9        482.5      251.8      893.3           445.3
+``user_clk``  492.9        267.6        593.1      317.2      869.0           488.0
 ============  ===========  ===========  =========  =========  ==============  ==============
 
 2 Inputs
@@ -46,14 +46,14 @@ arrive after that edge; the hold times are that much after it.
 ==============  ============  ====  ========  ========  =======  =======
 Input           Clock         Bits  Setup SS  Setup FF  Hold SS  Hold FF
 ==============  ============  ====  ========  ========  =======  =======
-``cfg_rst_n``   ``cfg_clk``   1     320.1     136.1     422.6    229.3
-``cfg_rst_n``   ``user_clk``  1     231.3     116.6     91.5     54.8
-``reg_addr``    ``cfg_clk``   16    302.1     131.4     422.3    223.6
-``reg_req``     ``cfg_clk``   1     274.1     110.9     405.4    220.1
-``reg_wdata``   ``cfg_clk``   32    -137.7    -83.7     453.5    243.8
-``reg_we``      ``cfg_clk``   1     277.0     112.6     405.1    219.8
-``user_in``     ``user_clk``  128   -223.8    -138.2    380.8    219.0
-``user_rst_n``  ``user_clk``  1     249.2     128.3     361.0    203.2
+``cfg_rst_n``   ``cfg_clk``   1     394.9     169.7     340.4    189.6
+``cfg_rst_n``   ``user_clk``  1     216.1     106.2     73.3     49.6
+``reg_addr``    ``cfg_clk``   16    371.2     162.7     322.6    182.1
+``reg_req``     ``cfg_clk``   1     344.9     144.4     286.5    163.5
+``reg_wdata``   ``cfg_clk``   32    -57.7     -55.7     350.2    195.7
+``reg_we``      ``cfg_clk``   1     346.4     145.6     283.0    163.5
+``user_in``     ``user_clk``  128   -263.4    -148.2    433.7    237.3
+``user_rst_n``  ``user_clk``  1     261.3     133.1     425.4    228.1
 ==============  ============  ====  ========  ========  =======  =======
 
 3 Outputs
@@ -65,10 +65,10 @@ earliest and latest.
 =============  ============  ====  ===========  ===========  =========  =========
 Output         Clock         Bits  Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  ============  ====  ===========  ===========  =========  =========
-``reg_ack``    ``cfg_clk``   1     715.4        367.4        749.6      385.8
-``reg_rdata``  ``cfg_clk``   32    690.5        357.6        1244.4     628.4
-``reg_rdata``  ``user_clk``  32    766.2        406.6        1275.1     680.0
-``user_out``   ``user_clk``  128   592.5        317.9        663.9      350.5
+``reg_ack``    ``cfg_clk``   1     597.7        313.8        633.9      332.5
+``reg_rdata``  ``cfg_clk``   32    576.0        304.6        1116.3     565.7
+``reg_rdata``  ``user_clk``  32    797.9        420.2        1620.2     828.2
+``user_out``   ``user_clk``  128   617.6        324.2        677.4      349.1
 =============  ============  ====  ===========  ===========  =========  =========
 
 4 Paths through the block
@@ -80,9 +80,9 @@ latest.
 =============  =============  ===========  ===========  =========  =========
 From           To             Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  =============  ===========  ===========  =========  =========
-``cfg_rst_n``  ``reg_ack``    132.5        67.1         148.3      75.3
-``cfg_rst_n``  ``reg_rdata``  174.9        91.3         297.1      155.8
-``reg_addr``   ``reg_rdata``  132.2        73.1         330.3      177.7
-``reg_req``    ``reg_rdata``  139.7        74.1         252.8      134.8
-``reg_we``     ``reg_rdata``  154.7        82.3         272.3      144.2
+``cfg_rst_n``  ``reg_ack``    124.4        64.2         143.8      73.2
+``cfg_rst_n``  ``reg_rdata``  158.4        86.6         225.5      126.1
+``reg_addr``   ``reg_rdata``  125.6        70.4         278.4      153.5
+``reg_req``    ``reg_rdata``  129.0        71.3         184.4      106.1
+``reg_we``     ``reg_rdata``  134.4        74.4         198.8      113.7
 =============  =============  ===========  ===========  =========  =========
