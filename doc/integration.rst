@@ -9,8 +9,8 @@ Busanport-EFPGA integration notes
 1 Block
 =======
 
-The array is delivered as one hard block, ``efpga_top``, with the eight
-tiles inside it. The SoC places it as a macro in orientation R0 and connects
+The array is delivered as one hard block, ``efpga_top``, of 311.796 by
+322.920 um in release 1.2, with the eight tiles inside it. The SoC places it as a macro in orientation R0 and connects
 its ports as the interface specification lists them. Every user, register
 and test port lies on the block's south edge: the user ports of tile ``t``
 under that tile, and the register port, clocks and test ports near the
@@ -80,22 +80,22 @@ The block's grid reaches M9, with straps aligned to the package's 50 um
 bump array of alternating VDD and VSS. M8 and M9 carry power only, and the
 SoC must not route signals over the block on those layers.
 
-The block's power at TT in run R23 is given in the following table. The
-virus figure is the testbench's sustained run with every cluster enabled
-and every slice flop and carry toggling each cycle, and the idle figure is
-the array configured with the user clock running and every tile enable
-off.
+The block's power at TT in run R25 (release 1.2) is given in the following
+table. The virus figure is the testbench's sustained run with every cluster
+enabled and every slice flop and carry toggling each cycle, and the idle
+figure is the array configured with the user clock running and every tile
+enable off.
 
 ===============================  ============  ==========================================
 Figure                           Value         Source
 ===============================  ============  ==========================================
-Virus power, eight tiles and     129.8 mW      Cell power of the routed netlists
+Virus power, eight tiles and     133.2 mW      Cell power of the routed netlists
 the top
-Virus power, sign-off estimate   144.7 mW      Sign-off power check, each tile at 17.72 mW
-Idle power                       1.46 mW       Cell power of the routed netlists, 1.13%
+Virus power, sign-off estimate   148.5 mW      Sign-off power check, each tile at 18.21 mW
+Idle power                       1.61 mW       Cell power of the routed netlists, 1.21%
                                                of the virus power
-Static drop at 1.25 times the    1.66% VDD,    Worst cell of the array, limit 3%
-virus power                      1.95% VSS
+Static drop at 1.25 times the    1.74% VDD,    Worst cell of the array, limit 3%
+virus power                      2.00% VSS
 ===============================  ============  ==========================================
 
 The drop figures assume that each bump feeds its strap along a 16 um pad.

@@ -12,8 +12,8 @@ Busanport-EFPGA power integrity
 The array runs from one 0.7 V supply. The package fixes the bumps: a 50 um
 array over the whole outline, alternating VDD and VSS in a checkerboard,
 with the first bump centre (VDD) 25 um from the die's south-west corner in
-both axes. On the 313.632 x 324.000 um die this gives 36 bumps, 18 on each
-net. Each bump lands on M9.
+both axes. On the 311.796 x 322.920 um die of release 1.2 this gives 36
+bumps, 18 on each net. Each bump lands on M9.
 
 A bump feeds the M9 strap of its own net, 4 um west of its centre for VDD
 and 4 um east for VSS. The pad is taken as 16 um across, so the drop
@@ -94,38 +94,39 @@ that the kit allows.
 =============
 
 The static drop at the virus power is given in the following table. The
-top's figures come from the sign-off command's power and drop checks on the
-layout of R23, with each tile at its own 17.72 mW (the tile's power check on
-R17), 144.67 mW in all. The tile's figures come from the tile's power and
-drop checks on R17, fed over its M6 pins.
+figures come from the sign-off command's power and drop checks in run R25,
+the top's with each tile at its own 18.21 mW (the tile's power check in
+R25), 148.46 mW in all, and the tile's fed over its M6 pins. Release 1.1's
+figures (R22 and R23, tiles at 17.72 mW) are given beside them.
 
-=======  =====  ========  ========  ======  ===================================
-Level    Rail   Drop      Drop      Share   Worst place
-=======  =====  ========  ========  ======  ===================================
-Tile     VDD    2.38 mV   0.34%     0.8%    A repair buffer at (34.07, 19.17) um
-Tile     VSS    2.26 mV   0.32%     0.8%    A repair buffer at (15.93, 120.42) um
-Top      VDD    8.51 mV   1.22%     1.6%    A repair buffer in the strip
-Top      VSS    8.65 mV   1.24%     1.6%    The pins of ``u_tile_7``, upper right
-=======  =====  ========  ========  ======  ===================================
+=======  =====  ========  ========  ========  ======  ===================================
+Level    Rail   Drop      Drop      1.1       Share   Worst place
+=======  =====  ========  ========  ========  ======  ===================================
+Tile     VDD    2.29 mV   0.33%     0.34%     0.8%    A repair buffer at (17.98, 37.53) um
+Tile     VSS    2.35 mV   0.34%     0.32%     0.8%    A cell at (20.20, 126.36) um
+Top      VDD    7.66 mV   1.09%     1.22%     1.6%    A tile clock buffer of the trunk
+Top      VSS    8.84 mV   1.26%     1.24%     1.6%    The pins of ``u_tile_7``, upper right
+=======  =====  ========  ========  ========  ======  ===================================
 
 ``make ir-maps`` scales both solutions to 1.25 times the virus power, which
 is exact for the static solver with fixed currents, and adds the tile's own
-drop to the top's at each tile's pins. Its figures at 1.25 times are given
-in the following table.
+drop to the top's at each tile's pins. Its figures at 1.25 times in R25 are
+given in the following table, with release 1.1's (R23) beside them.
 
-=======  =====  ========  ========  ======
-Level    Rail   Drop      Drop      Share
-=======  =====  ========  ========  ======
-Tile     VDD    2.97 mV   0.43%     1.0%
-Tile     VSS    2.82 mV   0.40%     1.0%
-Top      VDD    10.63 mV  1.52%     2.0%
-Top      VSS    10.81 mV  1.54%     2.0%
-Array    VDD    11.61 mV  1.66%     3.0%
-Array    VSS    13.63 mV  1.95%     3.0%
-=======  =====  ========  ========  ======
+=======  =====  ========  ========  ========  ======
+Level    Rail   Drop      Drop      1.1       Share
+=======  =====  ========  ========  ========  ======
+Tile     VDD    2.86 mV   0.41%     0.43%     1.0%
+Tile     VSS    2.93 mV   0.42%     0.40%     1.0%
+Top      VDD    9.58 mV   1.37%     1.52%     2.0%
+Top      VSS    11.05 mV  1.58%     1.54%     2.0%
+Array    VDD    12.18 mV  1.74%     1.66%     3.0%
+Array    VSS    13.99 mV  2.00%     1.95%     3.0%
+=======  =====  ========  ========  ========  ======
 
-The worst cell of the array on VSS is in ``u_tile_7``, with 10.81 mV at the
-tile's pins and 2.82 mV inside it. The margin to the top's share is
+The worst cell of the array on VSS is in ``u_tile_7``, with 11.05 mV at the
+tile's pins and 2.93 mV inside it. The array's drop rose with each tile's
+power (18.21 mW against 17.72 mW). The margin to the top's share is
 smallest on VSS. The band of the core between the upper tiles and the die's
 north edge holds VSS M7 straps that the tiles' own grids cut, and reaches
 the grid through its rails and the channel straps, so it is the first place
@@ -151,7 +152,8 @@ VSS    (305, 315) to (310, 320)  36.6 mV   5.2%   ``u_tile_7`` pins
 
 The VDD drop came from the feed model, and both rails from the grid's size
 (section 3). After the fixes, on R18, no window of either level lies above
-its share, so no clock buffer had to move. ``make ir-maps`` writes the list
+its share, so no clock buffer had to move, and none does on the layouts of
+R23 and R25. ``make ir-maps`` writes the list
 of such windows with each run.
 
 6 Maps
@@ -159,10 +161,9 @@ of such windows with each run.
 
 The maps below show the drop at 1.25 times the virus power in 5 um
 windows, from blue (none) to red (the level's share), with magenta above
-the share, on the tile's layout of R17 (rebuilt unchanged in R19 and R22)
-and the top's of R23. A tile in the top's maps is drawn at the drop at its
-pins. The top's VDD drop grew from 1.34% on R18's layout to 1.52% on R23's,
-where the worst cell is an output register of the strip.
+the share, on the layouts of release 1.2 (run R25). A tile in the top's
+maps is drawn at the drop at its pins. No window of either level lies
+above its share, before the recovery (R23) or after it (R25).
 
 .. image:: images/ir_efpga_top_VDD.png
    :alt: Static drop of VDD at the top
@@ -175,3 +176,41 @@ where the worst cell is an output register of the strip.
 
 .. image:: images/ir_efpga_tile_VSS.png
    :alt: Static drop of VSS in the tile
+
+7 Power by part
+===============
+
+``make idle-power`` times the cell power of the eight tiles and the top
+over the virus and the idle windows of the testbench, each from its own
+run on the routed netlists, at TT with the extracted parasitics. The parts
+of both windows are given in the following table, in mW, for release 1.1
+(run R23) and release 1.2 (run R25).
+
+==========  =============  ===========  ===========  ===========  ===========
+Window      Part           Clock tree   Sequential   Logic        Leakage
+==========  =============  ===========  ===========  ===========  ===========
+Virus, R23  Eight tiles    3.014        4.519        118.924      0.328
+Virus, R23  Top            0.674        0.929        1.425        0.003
+Virus, R25  Eight tiles    2.902        4.586        122.439      0.412
+Virus, R25  Top            0.665        0.958        1.280        0.004
+Idle, R23   Eight tiles    0            0            0            0.457
+Idle, R23   Top            0.490        0.515        0            0.003
+Idle, R25   Eight tiles    0            0            0            0.596
+Idle, R25   Top            0.498        0.515        0            0.004
+==========  =============  ===========  ===========  ===========  ===========
+
+The virus window totals 129.8 mW in R23 and 133.2 mW in R25, and the idle
+window 1.465 mW and 1.612 mW, which is 1.13% and 1.21% of the virus power
+against the limit of 15%. In the idle window every tile enable is off, so
+no clock reaches a tile and the tiles only leak, while the top's clock tree
+and registers keep running. In the virus window nine tenths of the power
+is the logic of the tiles, since every slice flop and carry toggles each
+cycle through the crossbars and switch boxes. The ratio is therefore the
+top's clocked power and the tiles' leakage over the tiles' logic.
+
+The inverters that release 1.2 removed held static configuration values
+in user mode and switched only while frames shifted, so they saved no
+dynamic power. The recovered tile's repair at placement chose 3,749 SLVT
+cells where release 1.1's tile had 3,142, which raised each tile's leakage
+from 0.057 to 0.075 mW in the idle window and its logic power in the virus
+window, so release 1.2 gives area but no power.

@@ -56,8 +56,9 @@ the runs took five times as long.
 2 Results
 =========
 
-The results of the sign-off command's function checks in runs R22 (tile)
-and R23 (top) are given in the following table.
+The results of the sign-off command's function checks in run R25 (release
+1.2, ``make signoff`` from a clean checkout) are given in the following
+table. Release 1.1 (R22 and R23) gave the same figures.
 
 =====================================  ==================  ==================
 Check                                  Tile                Top
@@ -81,7 +82,7 @@ runs take about 27 s together in Verilator.
 ================
 
 The project's own checks cover what the sign-off command does not. Their
-results in run R23 are given in the following table.
+results in run R25 are given in the following table.
 
 ========================================  ===============================================================
 Check                                     Result
@@ -95,17 +96,17 @@ Scan shift (``make scan-shift``)          Every chain of the tile and of the top
 Four-state runs (``make four-state``)     Nine of nine on the RTL and on the routed netlists, with no
                                           unknown ``reg_ack`` or ``reg_rdata`` after the power-up reset
                                           and no unknown ``user_out`` once every tile has run
-Flat timing (``make flat-timing``)        Setup 32.9 ps (SS), hold 10.6 ps (FF); skew across all
-                                          user-clock registers 90.8 ps at SS against 120 ps, 62.4 ps at
-                                          FF; shortest hop through a switch box 220.5 ps at SS and
-                                          111.4 ps at FF, longer than the skew plus 8 ps
+Flat timing (``make flat-timing``)        Setup 54.9 ps (SS), hold 7.6 ps (FF); skew across all
+                                          user-clock registers 92.0 ps at SS against 120 ps, 63.1 ps at
+                                          FF; shortest hop through a switch box 197.9 ps at SS and
+                                          103.4 ps at FF, longer than the skew plus 8 ps
 Loop check (``make check-loops``)         The break points cut every loop; the hold gates alone do too
 Equivalence (``make equivalence``)        Both levels' last netlists proved equal to the RTL
-Idle power (``make idle-power``)          1.465 mW idle against 129.8 mW virus for the eight tiles and the
-                                          top, 1.13%; in the virus window all 1,536 slice flops and all 64
+Idle power (``make idle-power``)          1.612 mW idle against 133.2 mW virus for the eight tiles and the
+                                          top, 1.21%; in the virus window all 1,536 slice flops and all 64
                                           carry-ins and carry-outs toggle once a cycle
 Drop maps (``make ir-maps``)              At 1.25 times the virus power the worst cell of the array drops
-                                          1.66% on VDD and 1.95% on VSS against 3%, and no 5 um window is
+                                          1.74% on VDD and 2.00% on VSS against 3%, and no 5 um window is
                                           above its level's share
 ========================================  ===============================================================
 

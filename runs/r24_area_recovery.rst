@@ -124,30 +124,30 @@ of the same commit, whose top and tile DEF files have the same checksums.
 
 The figures against release 1.1 are given in the following table.
 
-============================================  ==============  ==============
-Figure                                        R22 and R23     R24
-============================================  ==============  ==============
-Tile setup slack, worst (ps)                  6.4             25.2
-Tile hold slack, worst (ps)                   10.1            7.1
-Tile cell area (um2)                          5,922.3         5,846.5
-Tile outline (um)                             68.85 x 137.70  68.58 x 137.16
-Tile power at the virus workload (mW)         17.72           18.21
-Tile leakage (mW)                             0.039           0.049
-Tile IR drop, worst rail                      0.34%           0.34%
-Top setup slack, worst (ps)                   45.4            56.9
-Top hold slack, worst (ps)                    10.1            8.6
-Top die (um)                                  313.36 x 323.46 311.80 x 322.92
-Array power, each tile at its figure (mW)     144.67          148.46
-Flat setup slack, SS (ps)                     32.9            54.9
-Flat hold slack, FF (ps)                      10.6            7.6
-Flat skew, SS with variation (ps)             90.8            92.0
-Flat skew, FF (ps)                            62.4            63.1
-Shortest hop across an edge, SS / FF (ps)     220.5 / 111.4   197.9 / 103.4
-Tile clock pins apart, SS (ps)                9.0             4.7
-Placed cells, array                           363,055         349,536
-Scan shift, bits wrong                        0               0
-Four-state runs, RTL and netlists             9/9, 9/9        9/9, 9/9
-============================================  ==============  ==============
+============================================  ===============  ===============
+Figure                                        R22 and R23      R24
+============================================  ===============  ===============
+Tile setup slack, worst (ps)                  6.4              25.2
+Tile hold slack, worst (ps)                   10.1             7.1
+Tile cell area (um2)                          5,922.3          5,846.5
+Tile outline (um)                             68.85 x 137.70   68.58 x 137.16
+Tile power at the virus workload (mW)         17.72            18.21
+Tile leakage (mW)                             0.039            0.049
+Tile IR drop, worst rail                      0.34%            0.34%
+Top setup slack, worst (ps)                   45.4             56.9
+Top hold slack, worst (ps)                    10.1             8.6
+Top die (um)                                  313.36 x 323.46  311.80 x 322.92
+Array power, each tile at its figure (mW)     144.67           148.46
+Flat setup slack, SS (ps)                     32.9             54.9
+Flat hold slack, FF (ps)                      10.6             7.6
+Flat skew, SS with variation (ps)             90.8             92.0
+Flat skew, FF (ps)                            62.4             63.1
+Shortest hop across an edge, SS / FF (ps)     220.5 / 111.4    197.9 / 103.4
+Tile clock pins apart, SS (ps)                9.0              4.7
+Placed cells, array                           363,055          349,536
+Scan shift, bits wrong                        0                0
+Four-state runs, RTL and netlists             9/9, 9/9         9/9, 9/9
+============================================  ===============  ===============
 
 The tile's power rose by 0.49 mW, nearly all of it internal power of logic
 cells. Repair at placement gave the smaller tile 3,749 SLVT cells where

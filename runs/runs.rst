@@ -59,6 +59,8 @@ R24  Tile   GDS                 19.8      0.0       7.5   0         0       42,8
 R24  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
 R24  Top    GDS                 56.0      0.0       7.8   0         0       6,872
 R24  Top    Sign-off (partial)  56.9      \-        8.6   \-        \-      6,872
+R25  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
+R25  Top    Sign-off            56.9      \-        8.6   \-        0       6,872
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -73,7 +75,8 @@ the tile's sign-off run again on R19's build, and its record is R19's. R22
 is ``make signoff`` from a clean checkout after the reset level was added,
 and R23 the top laid out again after its timing exception was changed.
 R24 is the area recovery of release 1.2 (stored form, reshaped tile, held
-clock trunk).
+clock trunk), and R25 ``make signoff`` from a clean checkout of release
+1.2, which rebuilt R24's layouts unchanged.
 Overflow counts the gcell edges short of tracks after global routing; the
 tracks over capacity that detailed routing absorbs are given in the
 records.
@@ -104,3 +107,4 @@ records.
    r21_reset_level
    r22_release_signoff
    r24_area_recovery
+   r25_release_signoff
