@@ -8,7 +8,8 @@
 #   OUT_DIR/TEST.saif over the window between the two figures that the run
 #   prints, with OUT_DIR/TEST.window holding the window in ns.
 #   TILE_NETLIST and TOP_NETLIST name other netlists, SEED=N seeds the
-#   tiles' start state.
+#   tiles' start state, and PERIOD_NS=T the user clock's period (default
+#   0.952, the 1.05 GHz part's).
 
 set -euo pipefail
 
@@ -43,7 +44,7 @@ simulate() {
   poppy sim -f "$out/sources.f" --top efpga_power_window --seed "$seed" \
     --threads 1 --build-threads 4 -nospecify \
     --two-state=random:"$seed" --two-state-module efpga_tile \
-    +test="$test_name" +period_ns=0.952 "$@"
+    +test="$test_name" +period_ns="${PERIOD_NS:-0.952}" "$@"
 }
 
 figure() {

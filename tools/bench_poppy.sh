@@ -7,7 +7,8 @@
 #   SEED=N seeds the run. Registers start unknown (x). NETLIST=1 runs the
 #   routed netlists of both levels instead of the RTL (TILE_NETLIST and
 #   TOP_NETLIST name others), TB_BUILD=DIR builds in DIR (default
-#   build/tb/poppy), JOBS=N runs N cases at once.
+#   build/tb/poppy), JOBS=N runs N cases at once, and PERIOD_NS=T sets the
+#   user clock's period (default 0.952, the 1.05 GHz part's).
 
 set -euo pipefail
 
@@ -70,7 +71,7 @@ run_case() {
   local name=$1 start seconds verdict
   start=$(date +%s.%N)
   timeout "${RUN_TIMEOUT:-1800}" poppy sim -f "$build/sources.f" --top efpga_tb --seed "$seed" \
-    --threads 1 "${options[@]}" +test="$name" +period_ns=0.952 > "$build/$name.log" 2>&1 || true
+    --threads 1 "${options[@]}" +test="$name" +period_ns="${PERIOD_NS:-0.952}" > "$build/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1 || true)
   [ -n "$verdict" ] || verdict=$(grep -E '^poppy: (error|note)' "$build/$name.log" | head -1 || true)
