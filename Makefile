@@ -13,7 +13,31 @@ export THREADS
 export TOOL_VERSIONS
 export SIGNOFF_MODE ?= user
 
+# Speed grade: none for the 1.05 GHz part, the default; GRADE=1150mhz
+# builds the 1.15 GHz grade from its settings (flow/grade_1150mhz.tcl) in
+# build/1150mhz, and signs it off with signoff/*_1150mhz.toml. The grade's
+# user-clock period (ps) comes from its settings and reaches the
+# constraints as USER_PERIOD_PS.
+export GRADE        ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX        :=
+GRADE_SETTINGS      :=
+PERIOD_NS           := 0.952
 export BUILD_ROOT   ?= build
+unexport USER_PERIOD_PS
+else
+GRADE_SUFFIX        := _$(GRADE)
+GRADE_SETTINGS      := flow/grade_$(GRADE).tcl
+export BUILD_ROOT   ?= build/$(GRADE)
+export USER_PERIOD_PS := $(shell sed -n 's/^set user_period_ps  *\([0-9.]*\).*/\1/p' $(GRADE_SETTINGS))
+ifeq ($(USER_PERIOD_PS),)
+$(error no user_period_ps in $(GRADE_SETTINGS))
+endif
+PERIOD_NS           := $(shell python3 -c 'print(round($(USER_PERIOD_PS) / 1000.0, 4))')
+endif
+export PERIOD_NS
+SIGNOFF_TILE        := signoff/efpga_tile$(GRADE_SUFFIX).toml
+SIGNOFF_TOP         := signoff/efpga_top$(GRADE_SUFFIX).toml
 
 TILE                := efpga_tile
 TOP                 := efpga_top
@@ -27,7 +51,7 @@ rtl_files            = $(shell python3 -c 'import json, sys; print(" ".join(json
 TILE_RTL            := $(call rtl_files,designs/$(TILE).json)
 TOP_RTL             := $(call rtl_files,design.json)
 
-KIT_SCRIPTS         := flow/common.tcl flow/open.tcl $(PNR_HOOKS)
+KIT_SCRIPTS         := flow/common.tcl flow/open.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 HASH                 = flow/input_hash.sh
 
 CORNERS             := SS TT FF
@@ -83,7 +107,7 @@ ROUTE_SCRIPTS := flow/report_timing.tcl flow/report_clocks.tcl flow/fence_strip.
 $(TILE_DIR)/%: SIGNOFF_MODE = implementation
 
 $(TILE_DIR)/.inputs/1_synth: FORCE
-	@$(HASH) $@ flow/$(TILE).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(TILE_SDC) $(TILE_RTL)
+	@$(HASH) $@ flow/$(TILE).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(GRADE_SETTINGS) $(TILE_SDC) $(TILE_RTL)
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/.inputs/1_synth
 	@mkdir -p $(TILE_DIR)/logs
@@ -144,7 +168,7 @@ $(TILE_DIR)/reports/abstract_SS_clocks.rpt: $(TILE_DIR)/$(TILE)_SS.lib
 # --------------------------------------------------------------------------
 
 $(TOP_DIR)/.inputs/1_synth: FORCE | $(TILE_DIR)/$(TILE)_SS.lib
-	@$(HASH) $@ flow/$(TOP).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(TOP_SDC) $(TOP_RTL) $(TILE_DIR)/$(TILE)_SS.lib
+	@$(HASH) $@ flow/$(TOP).tcl Synthesis $(SYNTH_SCRIPT) flow/common.tcl $(GRADE_SETTINGS) $(TOP_SDC) $(TOP_RTL) $(TILE_DIR)/$(TILE)_SS.lib
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/.inputs/1_synth
 	@mkdir -p $(TOP_DIR)/logs
@@ -242,7 +266,7 @@ $(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_1_fill.odb flow/picture.tcl
 
 # The top's power feed points in its sign-off configuration, for its die
 bumps: $(TOP_DIR)/2_1_floorplan.odb scripts/bumps.py
-	python3 scripts/bumps.py $(TOP_DIR)/2_1_floorplan.def signoff/efpga_top.toml
+	python3 scripts/bumps.py $(TOP_DIR)/2_1_floorplan.def $(SIGNOFF_TOP)
 
 # Small pictures for the documents, from the finished levels: the overview
 # of each, then its placement, clock trees and supply grid. Display
@@ -265,8 +289,8 @@ doc-images: $(TILE_DIR)/final.def $(TOP_DIR)/final.def flow/picture.tcl flow/lev
 # Both levels' drop at 1.25 times the virus power, from the top's sign-off
 # run with power and ir. The tile's sign-off run gives no drop, so the
 # solver runs on the routed tile here, with that run's instance power.
-IR_TOP_RUN  ?= $(BUILD_ROOT)/signoff/$(TOP)
-IR_TILE_RUN ?= $(BUILD_ROOT)/signoff/$(TILE)
+IR_TOP_RUN  ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
+IR_TILE_RUN ?= build/signoff/$(TILE)$(GRADE_SUFFIX)
 IR_MAPS_DIR ?= $(BUILD_ROOT)/ir_maps
 
 ir-maps: flow/ir_tile.tcl scripts/ir_maps.py
@@ -391,7 +415,7 @@ port-timing: $(VIEWS_DIR)/$(TOP)/SHA256SUMS scripts/port_timing.py
 # corner and extracted parasitics of the sign-off's power check. The
 # sign-off runs of both levels must be of the layouts in the build.
 POWER_DIR   ?= $(BUILD_ROOT)/power
-SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff
+SIGNOFF_DIR ?= build/signoff
 POWER_TILES := 0 1 2 3 4 5 6 7
 POWER_RUNS_TILE = $(foreach window,idle virus,$(foreach tile,$(POWER_TILES),$(window)_u_tile_$(tile) u_tile_$(tile) $(POWER_DIR)/$(window)_u_tile_$(tile).saif))
 POWER_RUNS_TOP  = $(foreach window,idle virus,$(window)_top dut $(POWER_DIR)/$(window)_top.saif)
@@ -399,9 +423,11 @@ POWER_RUNS_TOP  = $(foreach window,idle virus,$(window)_top dut $(POWER_DIR)/$(w
 .PHONY: idle-power
 idle-power: $(VIEWS_DIR)/$(TILE)/SHA256SUMS $(VIEWS_DIR)/$(TOP)/SHA256SUMS flow/power.tcl scripts/array_power.py tools/activity.sh tb/power_window.sv
 	@mkdir -p $(POWER_DIR)/logs
-	tools/activity.sh workload virus_start_ns virus_end_ns $(POWER_DIR)/activity
-	tools/activity.sh idle idle_start_ns idle_end_ns $(POWER_DIR)/activity
-	python3 scripts/array_power.py split --signoff $(SIGNOFF_DIR) --build $(BUILD_ROOT) --out $(POWER_DIR) \
+	TILE_NETLIST=$(TILE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  tools/activity.sh workload virus_start_ns virus_end_ns $(POWER_DIR)/activity
+	TILE_NETLIST=$(TILE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  tools/activity.sh idle idle_start_ns idle_end_ns $(POWER_DIR)/activity
+	python3 scripts/array_power.py split --signoff $(SIGNOFF_DIR) --grade-suffix "$(GRADE_SUFFIX)" --build $(BUILD_ROOT) --out $(POWER_DIR) \
 	  virus $(POWER_DIR)/activity/workload.saif idle $(POWER_DIR)/activity/idle.saif
 	@status=0; \
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) POWER_OUT=$(POWER_DIR) SPEF=$$(cat $(POWER_DIR)/$(TILE).spef_path) \
@@ -423,12 +449,14 @@ idle-power: $(VIEWS_DIR)/$(TILE)/SHA256SUMS $(VIEWS_DIR)/$(TOP)/SHA256SUMS flow/
 
 # Every chain of both routed netlists flushed in shift mode
 scan-shift: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	SCAN_BUILD=$(BUILD_ROOT)/scan_shift tools/scan_shift.sh tile top
+	SCAN_BUILD=$(BUILD_ROOT)/scan_shift TILE_NETLIST=$(TILE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  tools/scan_shift.sh tile top
 
 # The testbench runs in four states, on the RTL and on both routed netlists
 four-state: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	TB_BUILD=$(BUILD_ROOT)/tb/poppy JOBS=4 tools/bench_poppy.sh
-	TB_BUILD=$(BUILD_ROOT)/tb/poppy_netlist JOBS=4 NETLIST=1 tools/bench_poppy.sh
+	TB_BUILD=$(BUILD_ROOT)/tb/poppy_netlist JOBS=4 NETLIST=1 \
+	  TILE_NETLIST=$(TILE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v tools/bench_poppy.sh
 
 clean-tile:
 	rm -rf $(TILE_DIR)
@@ -451,8 +479,8 @@ check:
 .PHONY: signoff
 signoff: flow
 	@status=0; \
-	signoff run signoff/$(TILE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run $(SIGNOFF_TILE) || status=1; \
+	signoff run $(SIGNOFF_TOP) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \

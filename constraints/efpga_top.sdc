@@ -28,7 +28,15 @@ proc kit_pins {pattern} {
 # Clocks
 # ==========================================================================
 
+# The user clock's period is the speed grade's: 952 ps for the 1.05 GHz
+# part, or USER_PERIOD_PS (ps) from the sign-off mode's variables or the
+# flow's environment for another grade
 set user_period 952.0
+if {[info exists ::USER_PERIOD_PS]} {
+  set user_period [expr {double($::USER_PERIOD_PS)}]
+} elseif {[info exists ::env(USER_PERIOD_PS)]} {
+  set user_period [expr {double($::env(USER_PERIOD_PS))}]
+}
 set cfg_period  4000.0
 if {$sdc_mode eq "shift"} {
   set user_period 10000.0

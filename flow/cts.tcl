@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists clock_trunk_cell]} {
   source flow/clock_trunk.tcl
 }
-clock_tree_synthesis {*}[clock_tree_options]
+clock_tree_synthesis {*}[clock_tree_options] {*}$clock_tree_args
 report_cts -out_file $build_dir/reports/${stage}_cts.rpt
 
 # Port budgets now count from the registers' mean arrival

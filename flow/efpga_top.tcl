@@ -137,6 +137,10 @@ set clock_max_skew   40
 set clock_max_slew   60
 set clock_wire_layer M5
 set port_skew_max    47.6
+
+# Further options of the tree builder (OpenROAD's clock_tree_synthesis),
+# none for the 1.05 GHz part
+set clock_tree_args  {}
 set setup_margin     0
 set hold_margin      0
 
@@ -213,3 +217,14 @@ set supply_pin_layer   M9
 # --------------------------------------------------------------------------
 
 set picture_pixels     1600
+
+# --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+
+# A speed grade other than the 1.05 GHz part (make GRADE=NAME) overrides
+# the settings above from flow/grade_NAME.tcl. Its own file is part of
+# every stage's input hash, so this section counts for no stage.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}

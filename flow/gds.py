@@ -50,5 +50,10 @@ for cell in layout.top_cells():
     if cell.cell_index() != top_cell.cell_index():
         raise RuntimeError(f"gds.py: a second top cell {cell.name}")
 
-layout.write(out_file)
+# No dates in the library and cell headers, so that the same layout
+# always gives the same file and its checksum repeats from run to run
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds.py: wrote {out_file} with {layout.cells()} cells")

@@ -36,17 +36,17 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_spef(signoff_root, level, build_root):
+def signoff_spef(signoff_root, level, build_root, grade_suffix=""):
     """The extracted TT parasitics of the level's sign-off run, which must
     be a run of the layout that stands in the build now."""
-    run = os.path.join(signoff_root, level)
+    run = os.path.join(signoff_root, level + grade_suffix)
     report = os.path.join(run, "report.json")
     spef = os.path.join(run, "parasitics", "TT.spef")
     for path in (report, spef):
         if not os.path.isfile(path):
             fail(f"no {path}: the sign-off run of {level} must come first")
     inputs = json.load(open(report)).get("inputs", {})
-    key = f"build/{level}/final.def"
+    key = os.path.join(build_root, level, "final.def")
     if key not in inputs:
         fail(f"{report} names no {key}")
     if inputs[key] != sha256(os.path.join(build_root, level, "final.def")):
@@ -188,7 +188,7 @@ def split(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     macro_library(os.path.join(arguments.build, "efpga_tile", "efpga_tile_TT.lib"),
                   os.path.join(arguments.out, "efpga_tile_TT.lib"))
-    spefs = {level: signoff_spef(arguments.signoff, level, arguments.build)
+    spefs = {level: signoff_spef(arguments.signoff, level, arguments.build, arguments.grade_suffix)
              for level in ("efpga_tile", "efpga_top")}
     toggles = {}
     for window, saif in zip(arguments.windows[::2], arguments.windows[1::2]):
@@ -345,6 +345,7 @@ def main():
     split_command = commands.add_parser("split", help="split the windows' SAIF by level, find the parasitics")
     split_command.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     split_command.add_argument("--build", required=True, help="build folder of both levels")
+    split_command.add_argument("--grade-suffix", default="", help="suffix of the speed grade's sign-off runs")
     split_command.add_argument("--out", required=True)
     split_command.add_argument("windows", nargs="+", help="WINDOW SAIF pairs")
     report_command = commands.add_parser("report", help="sum the levels and judge the idle ratio")

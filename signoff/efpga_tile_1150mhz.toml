@@ -1,0 +1,136 @@
+# ==========================================================================
+# efpga_tile_1150mhz.toml: sign-off configuration of the logic-cluster tile,
+# 1.15 GHz speed grade (the shared settings are in efpga_tile.common.toml)
+# ==========================================================================
+
+include  = ["signoff/efpga_tile_1150mhz.limits.toml", "signoff/efpga_tile.common.toml"]
+design   = "designs/efpga_tile_1150mhz.json"
+
+[files]
+synth = "build/1150mhz/efpga_tile/synth.v"
+def   = "build/1150mhz/efpga_tile/final.def"
+gds   = "build/1150mhz/efpga_tile/final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "user"
+sdc  = ["constraints/efpga_tile.sdc"]
+vars = { USER_PERIOD_PS = "869" }
+
+[[mode]]
+name = "config"
+sdc  = ["constraints/efpga_tile.sdc"]
+vars = { USER_PERIOD_PS = "869" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/efpga_tile.sdc"]
+vars = { USER_PERIOD_PS = "869" }
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# Each tile pin meets a top register in the strip or a neighbouring tile
+# across a channel of 10 um or less, and a user-clock path across a tile
+# edge must fit one cycle of 869 ps. The shares below are the part of the
+# period spent outside the tile, so the two sides of each edge add up to
+# one period.
+#
+#   Tracks      The driving tile has a flop, the cluster half of its
+#               switch box and the join, 40 % from its clock to the pin.
+#               The receiving tile has the 64:1 crossbar output and the
+#               flop's bypass, CE or SR logic, 60 % from the pin. The
+#               top's input and output registers sit under their tiles
+#               and take the same shares.
+#   Carry       Fixed path 2 across a tile edge: flop, crossbar, propagate
+#               and generate, lookahead and carry select before the pin
+#               (55 %), carry-in select, sum select and flop data select
+#               after it (45 %).
+#   user_rst    From one start-up reset register in the top, buffered to
+#               all eight tiles, the upper row over the lower on M7: 40 %.
+#   fabric_live The AND of the live flag and the registered user_rst_n,
+#               both top registers, buffered to all eight tiles like
+#               user_rst: 40 %.
+#   Frames      On cfg_clk (4 ns). cfg_frame_in comes from the staging
+#               registers or back through the readback mux (50 %).
+#               cfg_frame_out also reaches reg_rdata through the readback
+#               bypass, whose port budget is 40 % of 4 ns, so the top
+#               keeps 60 %.
+#   Scan        40 % of the chain's clock, as at the top's tester ports.
+#
+# Drivers and loads are those of the top's ports: a top buffer or a
+# neighbour's output drives a tile pin, and a neighbour's pin and a
+# channel's wire load it. In shift mode the same shares apply to the
+# 10 ns clocks, which keeps every port at 40 % or more.
+
+[[timing.port]]
+name     = ["user_clk", "cfg_clk"]
+modes    = ["user", "config", "shift"]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["s_in*", "n_in*", "w_in*", "e_in*"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["s_out*", "n_out*", "w_out*", "e_out*"]
+modes      = ["user", "config", "shift"]
+output_pct = [0.0, 60.0]
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["carry_in"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 55.0]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["carry_out"]
+modes      = ["user", "config", "shift"]
+output_pct = [0.0, 45.0]
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["user_rst"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["fabric_live"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["cfg_frame_in*"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["cfg_frame_out*"]
+modes      = ["user", "config", "shift"]
+output_pct = [0.0, 60.0]
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["user", "config", "shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["user", "config", "shift"]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 3.0
+
