@@ -16,20 +16,22 @@ export SIGNOFF_MODE ?= user
 # Speed grade: none for the 1.05 GHz part, the default; GRADE=1150mhz
 # builds the 1.15 GHz grade from its settings (flow/grade_1150mhz.tcl) in
 # build/1150mhz, and signs it off with signoff/*_1150mhz.toml. The grade's
-# user-clock period (ps) comes from its settings and reaches the
-# constraints as USER_PERIOD_PS.
+# user-clock period (ps) and port shares come from its settings and reach
+# the constraints as USER_PERIOD_PS and PORT_SHARES.
 export GRADE        ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX        :=
 GRADE_SETTINGS      :=
 PERIOD_NS           := 0.952
 export BUILD_ROOT   ?= build
-unexport USER_PERIOD_PS
+unexport USER_PERIOD_PS PORT_SHARES
 else
 GRADE_SUFFIX        := _$(GRADE)
 GRADE_SETTINGS      := flow/grade_$(GRADE).tcl
 export BUILD_ROOT   ?= build/$(GRADE)
-export USER_PERIOD_PS := $(shell sed -n 's/^set user_period_ps  *\([0-9.]*\).*/\1/p' $(GRADE_SETTINGS))
+grade_setting        = $(shell echo 'source $(GRADE_SETTINGS); puts [set $(1)]' | tclsh)
+export USER_PERIOD_PS := $(call grade_setting,user_period_ps)
+export PORT_SHARES    := $(call grade_setting,port_shares)
 ifeq ($(USER_PERIOD_PS),)
 $(error no user_period_ps in $(GRADE_SETTINGS))
 endif
@@ -373,6 +375,23 @@ $(VIEWS_DIR)/$(TILE)/SHA256SUMS: $(TILE_DIR)/final.gds flow/views.tcl flow/open.
 $(VIEWS_DIR)/$(TOP)/SHA256SUMS: $(TOP_DIR)/final.gds flow/views.tcl flow/open.tcl $(TOP_SDC) $(TILE_VIEWS)
 	$(call level_views,$(TOP_DIR),$(TOP),$(TOP_SDC))
 
+# The small views (abstract, timing models, constraints) are committed for
+# each grade under views/GRADE, and each whole sign-off run compares them
+# with the ones just built ([[rebuilt]]). Netlists, parasitics and GDS stay
+# out of the repository; the release record lists the GDS checksums.
+GRADE_NAME      := $(if $(GRADE),$(GRADE),1050mhz)
+COMMITTED_VIEWS := views/$(GRADE_NAME)
+SMALL_VIEWS      = $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
+
+.PHONY: commit-views
+commit-views: views
+	@for level in $(TILE) $(TOP); do \
+	  mkdir -p $(COMMITTED_VIEWS)/$$level; \
+	  rm -f $(COMMITTED_VIEWS)/$$level/*; \
+	  for view in $(call SMALL_VIEWS,$${level}); do cp $(VIEWS_DIR)/$$level/$$view $(COMMITTED_VIEWS)/$$level/ || exit 1; done; \
+	  grep -E "$$level\.gds$$" $(VIEWS_DIR)/$$level/SHA256SUMS; \
+	done
+
 # --------------------------------------------------------------------------
 # Route delay table
 # --------------------------------------------------------------------------
@@ -477,7 +496,7 @@ check:
 # Every level from a clean build to GDS, then the sign-off command on each,
 # the tile first because the top's level check reads its run. Outside CI.
 .PHONY: signoff
-signoff: flow
+signoff: flow views
 	@status=0; \
 	signoff run $(SIGNOFF_TILE) || status=1; \
 	signoff run $(SIGNOFF_TOP) || status=1; \

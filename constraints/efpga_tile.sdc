@@ -170,6 +170,21 @@ set frame_input_share    0.50
 set frame_output_share   0.60
 set scan_share           0.40
 
+# A speed grade may set other shares, as name and value pairs in
+# PORT_SHARES from the sign-off mode's variables or the flow's environment
+set port_shares {}
+if {[info exists ::PORT_SHARES]} {
+  set port_shares $::PORT_SHARES
+} elseif {[info exists ::env(PORT_SHARES)]} {
+  set port_shares $::env(PORT_SHARES)
+}
+foreach {name value} $port_shares {
+  if {![info exists $name] || ![string match *_share $name]} {
+    error "efpga_tile.sdc: unknown port share '$name'"
+  }
+  set $name [expr {double($value)}]
+}
+
 source /opt/signoff/sdc.tcl
 set user_reference [at_mean_arrival user_clk]
 set cfg_reference  [list -clock cfg_clk]

@@ -9,3 +9,7 @@
 # User-clock period in ps, which the make file passes to the constraints
 # as USER_PERIOD_PS
 set user_period_ps 869.0
+
+# Port shares that differ from the 1.05 GHz part's, passed to the
+# constraints as PORT_SHARES. The sign-off configurations state the same.
+set port_shares {}

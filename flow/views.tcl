@@ -11,6 +11,19 @@ source flow/open.tcl
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
+# The writer's own header line gives way to one that names the make
+# target, so that the committed views read the same after any tool change
+proc mark_view {file open close} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub {^[^\n]*generated-by:[^\n]*\n} $text {} text
+  set channel [open $file w]
+  puts $channel [string trimright "$open [file tail $file]: hand-off view written by make views $close"]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 if {[info exists ::env(VIEW_MODE)]} {
 
   # Constraints of one mode. The writer names the session's library in
@@ -24,6 +37,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set channel [open $sdc_file w]
   puts -nonewline $channel $constraints
   close $channel
+  mark_view $sdc_file "#" ""
 
 } else {
 
@@ -32,9 +46,11 @@ if {[info exists ::env(VIEW_MODE)]} {
   write_spef $views_dir/${design}_$corner.spef
   read_spef  $views_dir/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+  mark_view $views_dir/${design}_$corner.lib "/*" "*/"
 
   if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    mark_view $views_dir/$design.lef "#" ""
 
     # Cells with no signal pin (fill, decap, taps) stay out of the netlists
     set masters [dict create]

@@ -134,3 +134,21 @@ modes      = ["user", "config", "shift"]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 3.0
 
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed abstract, timing models and constraints of this grade
+# (make commit-views) equal those that make views writes from the layout
+[[rebuilt]]
+committed = "views/1150mhz/efpga_tile/*.lef"
+built     = "build/1150mhz/views/efpga_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/1150mhz/efpga_tile/*.lib"
+built     = "build/1150mhz/views/efpga_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/1150mhz/efpga_tile/*.sdc"
+built     = "build/1150mhz/views/efpga_tile/*.sdc"

@@ -116,3 +116,21 @@ sources.VSS = [
   ["M9", 229.0, 267.8], ["M9", 229.0, 269.4], ["M9", 229.0, 271.0], ["M9", 229.0, 272.6], ["M9", 229.0, 274.2], ["M9", 229.0, 275.8], ["M9", 229.0, 277.4], ["M9", 229.0, 279.0], ["M9", 229.0, 280.6], ["M9", 229.0, 282.2],
 ]
 # End of feed points
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed abstract, timing models and constraints of this grade
+# (make commit-views) equal those that make views writes from the layout
+[[rebuilt]]
+committed = "views/1150mhz/efpga_top/*.lef"
+built     = "build/1150mhz/views/efpga_top/*.lef"
+
+[[rebuilt]]
+committed = "views/1150mhz/efpga_top/*.lib"
+built     = "build/1150mhz/views/efpga_top/*.lib"
+
+[[rebuilt]]
+committed = "views/1150mhz/efpga_top/*.sdc"
+built     = "build/1150mhz/views/efpga_top/*.sdc"
