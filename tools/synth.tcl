@@ -76,7 +76,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build
 # --------------------------------------------------------------------------
 
-synthesize -effort medium
+# A level's synth_effort setting may ask for a longer search
+set effort medium
+if {[info exists synth_effort]} {
+  set effort $synth_effort
+}
+synthesize -effort $effort
 report_results
 if {$unit_counts} {
   report_cell_usage > $out_dir/reports/synth_units.rpt
