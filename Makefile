@@ -29,7 +29,7 @@ else
 GRADE_SUFFIX        := _$(GRADE)
 GRADE_SETTINGS      := flow/grade_$(GRADE).tcl
 export BUILD_ROOT   ?= build/$(GRADE)
-grade_setting        = $(shell echo 'source $(GRADE_SETTINGS); puts [set $(1)]' | tclsh)
+grade_setting        = $(shell echo 'set design {}; source $(GRADE_SETTINGS); puts [set $(1)]' | tclsh)
 export USER_PERIOD_PS := $(call grade_setting,user_period_ps)
 export PORT_SHARES    := $(call grade_setting,port_shares)
 ifeq ($(USER_PERIOD_PS),)
@@ -283,6 +283,25 @@ doc-images: $(TILE_DIR)/final.def $(TOP_DIR)/final.def flow/picture.tcl flow/lev
 	  openroad -gui -no_settings -no_splash -threads $(THREADS) -exit flow/level_pictures.tcl > $(TILE_DIR)/logs/doc_level_pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) DEF=$(TOP_DIR)/final.def PICTURE_PREFIX=doc/images/$(TOP) PICTURE_PIXELS=640 \
 	  openroad -gui -no_settings -no_splash -threads $(THREADS) -exit flow/level_pictures.tcl > $(TOP_DIR)/logs/doc_level_pictures.log 2>&1
+
+# Levels, cells by level and insertion of each clock tree, on the final
+# database of both levels with its extracted wires
+.PHONY: clock-levels
+clock-levels: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/clock_levels.tcl
+	LEVEL=$(TILE) STAGE=clock_levels CLOCK_TREE_BUILT=1 SIGNOFF_MODE=implementation INPUT=$(TILE_DIR)/6_1_fill.odb SDC=$(TILE_SDC) \
+	  BUILD_DIR=$(TILE_DIR) SPEF=$(TILE_DIR)/final.spef $(PNR) $(TILE_DIR)/logs/clock_levels.log flow/clock_levels.tcl > /dev/null
+	LEVEL=$(TOP) STAGE=clock_levels CLOCK_TREE_BUILT=1 SIGNOFF_MODE=user INPUT=$(TOP_DIR)/6_1_fill.odb SDC=$(TOP_SDC) \
+	  BUILD_DIR=$(TOP_DIR) SPEF=$(TOP_DIR)/final.spef $(PNR) $(TOP_DIR)/logs/clock_levels.log flow/clock_levels.tcl > /dev/null
+	@grep -h "^levels:" $(TILE_DIR)/logs/clock_levels.log $(TOP_DIR)/logs/clock_levels.log
+
+# Worst path of each class by stage, at the slow corner
+.PHONY: path-stages
+path-stages: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/path_stages.tcl
+	LEVEL=$(TILE) STAGE=path_stages CORNER=SS CLOCK_TREE_BUILT=1 SIGNOFF_MODE=user INPUT=$(TILE_DIR)/6_1_fill.odb SDC=$(TILE_SDC) \
+	  BUILD_DIR=$(TILE_DIR) SPEF=$(TILE_DIR)/final.spef $(PNR) $(TILE_DIR)/logs/path_stages.log flow/path_stages.tcl > /dev/null
+	LEVEL=$(TOP) STAGE=path_stages CORNER=SS CLOCK_TREE_BUILT=1 SIGNOFF_MODE=user INPUT=$(TOP_DIR)/6_1_fill.odb SDC=$(TOP_SDC) \
+	  BUILD_DIR=$(TOP_DIR) SPEF=$(TOP_DIR)/final.spef $(PNR) $(TOP_DIR)/logs/path_stages.log flow/path_stages.tcl > /dev/null
+	@grep -h "^stages:" $(TILE_DIR)/logs/path_stages.log $(TOP_DIR)/logs/path_stages.log
 
 # --------------------------------------------------------------------------
 # Static drop maps
