@@ -99,7 +99,7 @@ set user_port_share      0.45
 set register_port_share  0.40
 set scan_share           0.40
 
-# A speed grade may set other shares, as name and value pairs in
+# A speed grade may set other shares, as pairs of LEVEL.NAME and value in
 # PORT_SHARES from the sign-off mode's variables or the flow's environment
 set port_shares {}
 if {[info exists ::PORT_SHARES]} {
@@ -107,9 +107,16 @@ if {[info exists ::PORT_SHARES]} {
 } elseif {[info exists ::env(PORT_SHARES)]} {
   set port_shares $::env(PORT_SHARES)
 }
-foreach {name value} $port_shares {
+foreach {key value} $port_shares {
+  lassign [split $key .] level name
+  if {$level ni {efpga_tile efpga_top}} {
+    error "efpga_top.sdc: unknown level in port share '$key'"
+  }
+  if {$level ne "efpga_top"} {
+    continue
+  }
   if {![info exists $name] || ![string match *_share $name]} {
-    error "efpga_top.sdc: unknown port share '$name'"
+    error "efpga_top.sdc: unknown port share '$key'"
   }
   set $name [expr {double($value)}]
 }

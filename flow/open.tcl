@@ -13,6 +13,8 @@ proc clock_tree_options {} {
 proc wiring_faults {} {
   return {}
 }
+proc repair_settings {} {
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -78,3 +80,4 @@ set_dont_use $dont_use_cells
 if {!$netlist_input} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+repair_settings
