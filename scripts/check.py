@@ -22,6 +22,9 @@ STEPS = [
     ("early_tile",   "signoff run signoff/efpga_tile.toml --early build/efpga_tile/placed.def --out build/ci/early_tile"),
     ("early_top",    "signoff run signoff/efpga_top.toml --early build/efpga_top/placed.def --out build/ci/early_top"),
     ("equivalence",  "make equivalence"),
+    ("grade_config", "signoff validate signoff/efpga_tile_1150mhz.toml && signoff validate signoff/efpga_top_1150mhz.toml"
+                     " && signoff run signoff/efpga_tile_1150mhz.toml --only lock,design --out build/ci/grade_tile"
+                     " && signoff run signoff/efpga_top_1150mhz.toml --only lock,design --out build/ci/grade_top"),
 ]
 
 

@@ -18,17 +18,17 @@ gds   = "build/1150mhz/efpga_tile/final.gds"
 [[mode]]
 name = "user"
 sdc  = ["constraints/efpga_tile.sdc"]
-vars = { USER_PERIOD_PS = "869" }
+vars = { USER_PERIOD_PS = "869", PORT_SHARES = "efpga_tile.track_input_share 0.41 efpga_tile.track_output_share 0.59 efpga_tile.carry_input_share 0.60 efpga_tile.carry_output_share 0.40" }
 
 [[mode]]
 name = "config"
 sdc  = ["constraints/efpga_tile.sdc"]
-vars = { USER_PERIOD_PS = "869" }
+vars = { USER_PERIOD_PS = "869", PORT_SHARES = "efpga_tile.track_input_share 0.41 efpga_tile.track_output_share 0.59 efpga_tile.carry_input_share 0.60 efpga_tile.carry_output_share 0.40" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/efpga_tile.sdc"]
-vars = { USER_PERIOD_PS = "869" }
+vars = { USER_PERIOD_PS = "869", PORT_SHARES = "efpga_tile.track_input_share 0.41 efpga_tile.track_output_share 0.59 efpga_tile.carry_input_share 0.60 efpga_tile.carry_output_share 0.40" }
 
 # ==========================================================================
 # Port budgets
@@ -38,28 +38,26 @@ vars = { USER_PERIOD_PS = "869" }
 # across a channel of 10 um or less, and a user-clock path across a tile
 # edge must fit one cycle of 869 ps. The shares below are the part of the
 # period spent outside the tile, so the two sides of each edge add up to
-# one period.
+# one period. The 1.05 GHz part's split (efpga_tile.toml) left the
+# grade's tracks and carry short on the driving side, so the shares follow
+# the delays measured on each side at 869 ps (specification, section 14).
 #
 #   Tracks      The driving tile has a flop, the cluster half of its
-#               switch box and the join, 40 % from its clock to the pin.
-#               The receiving tile has the 64:1 crossbar output and the
-#               flop's bypass, CE or SR logic, 60 % from the pin. The
-#               top's input and output registers sit under their tiles
-#               and take the same shares.
+#               switch box, the join and the port buffer, 41 % from its
+#               clock to the pin. The receiving tile has the port buffer,
+#               the 64:1 crossbar output and the flop's bypass, CE or SR
+#               logic, 59 % from the pin. The top's input and output
+#               registers sit under their tiles and take the same shares.
 #   Carry       Fixed path 2 across a tile edge: flop, crossbar, propagate
 #               and generate, lookahead and carry select before the pin
-#               (55 %), carry-in select, sum select and flop data select
-#               after it (45 %).
+#               (60 %), carry-in select, sum select and flop data select
+#               after it (40 %).
 #   user_rst    From one start-up reset register in the top, buffered to
 #               all eight tiles, the upper row over the lower on M7: 40 %.
 #   fabric_live The AND of the live flag and the registered user_rst_n,
 #               both top registers, buffered to all eight tiles like
 #               user_rst: 40 %.
-#   Frames      On cfg_clk (4 ns). cfg_frame_in comes from the staging
-#               registers or back through the readback mux (50 %).
-#               cfg_frame_out also reaches reg_rdata through the readback
-#               bypass, whose port budget is 40 % of 4 ns, so the top
-#               keeps 60 %.
+#   Frames      On cfg_clk (4 ns), as in the 1.05 GHz part: 50 % and 60 %.
 #   Scan        40 % of the chain's clock, as at the top's tester ports.
 #
 # Drivers and loads are those of the top's ports: a top buffer or a
@@ -75,25 +73,25 @@ driver   = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name       = ["s_in*", "n_in*", "w_in*", "e_in*"]
 modes      = ["user", "config", "shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [0.0, 41.0]
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name       = ["s_out*", "n_out*", "w_out*", "e_out*"]
 modes      = ["user", "config", "shift"]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 59.0]
 load_ff    = 3.0
 
 [[timing.port]]
 name       = ["carry_in"]
 modes      = ["user", "config", "shift"]
-input_pct  = [0.0, 55.0]
+input_pct  = [0.0, 60.0]
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name       = ["carry_out"]
 modes      = ["user", "config", "shift"]
-output_pct = [0.0, 45.0]
+output_pct = [0.0, 40.0]
 load_ff    = 3.0
 
 [[timing.port]]
