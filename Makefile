@@ -36,6 +36,9 @@ ifeq ($(USER_PERIOD_PS),)
 $(error no user_period_ps in $(GRADE_SETTINGS))
 endif
 PERIOD_NS           := $(shell python3 -c 'print(round($(USER_PERIOD_PS) / 1000.0, 4))')
+ifeq ($(origin THREADS),file)
+THREADS             := $(call grade_setting,flow_threads)
+endif
 endif
 export PERIOD_NS
 SIGNOFF_TILE        := signoff/efpga_tile$(GRADE_SUFFIX).toml

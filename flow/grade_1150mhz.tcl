@@ -9,6 +9,11 @@
 # User-clock period in ps, passed to the constraints as USER_PERIOD_PS
 set user_period_ps 869.0
 
+# Threads of the flow's tools unless make is given THREADS. The grade's
+# layouts were drawn and closed at 4, and a run at another count draws
+# them anew.
+set flow_threads 4
+
 # Port shares, passed to the constraints as PORT_SHARES. The driving tile
 # of a track takes 41% of the period and the receiving tile 59%, and a
 # carry 60% and 40%, in proportion to the delays on each side of the edge
