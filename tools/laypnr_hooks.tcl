@@ -10,8 +10,8 @@ proc clock_tree_options {} {
 }
 
 # Repair effort and the area that a point of the period may cost, where a
-# level or grade sets them (repair_effort, repair_area_weight). The design
-# keeps them, so each stage sets them again from the settings.
+# level or grade sets them (repair_effort, repair_area_weight). Each stage
+# sets them whether or not its database kept them.
 proc repair_settings {} {
   global repair_effort repair_area_weight
   set options {}
