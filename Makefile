@@ -517,11 +517,15 @@ check:
 
 # Every level from a clean build to GDS, then the sign-off command on each,
 # the tile first because the top's level check reads its run. Outside CI.
+# SIGNOFF_ARGS=--record writes a grade's figures into runs/signoff.csv, as
+# its first whole run must.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: flow views
 	@status=0; \
-	signoff run $(SIGNOFF_TILE) || status=1; \
-	signoff run $(SIGNOFF_TOP) || status=1; \
+	signoff run $(SIGNOFF_TILE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
