@@ -416,3 +416,78 @@ their disposition are given in the following table.
        are not an ECO: release 1.2 lays both levels out again on a new
        outline, so there is no frozen database to patch.
      - Document only.
+
+5 Speed grade findings
+======================
+
+Release 1.3 adds the 1.15 GHz grade. The findings below were carried over
+from release 1.2 or found while the grade was closed (run R26), and each
+is given with its disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - SG-1
+     - The tile's user-clock tree was 8 levels deep in release 1.2, and on-chip
+       variation on the array's insertion made most of the flat skew.
+     - Major
+     - Traced (specification, section 14.2): three gates in series from the
+       RTL, the root mid-tile and a buffer behind each OR. The builder's
+       options did not shorten it. The grade's tile has 6 to 7 levels and
+       about 270 ps at SS. A shorter tree needs the gates placed at their
+       bits and a larger cluster gate, not made in this release.
+     - ``make clock-levels``; run R26, section 2.
+   * - SG-2
+     - The hand-off views were not under the sign-off's ``rebuilt`` check, and
+       the GDS differed from run to run in its header dates.
+     - Major
+     - Each grade's abstracts, timing models and constraints are committed
+       under ``views/`` and named under ``[[rebuilt]]``. The GDS is written
+       without dates.
+     - ``rebuilt`` in each whole run; GDS sums in the integration notes,
+       section 8.
+   * - SG-3
+     - CI took 53 minutes against its aim of 30.
+     - Minor
+     - The grade adds only its configurations, lock and design files to CI
+       (about 1.3 minutes). Its tile's early check took 15 minutes on a
+       loaded machine, so the grade's early checks are left out of CI.
+     - CI time in the release record.
+   * - SG-4
+     - The grade's worst tile path, a track input into a slice flop, meets
+       by 0.1 ps in the sign-off's timing. The flow's timer gives -5.6 ps
+       on the same layout, so the flow alone does not show it met.
+     - Major
+     - Left as it stands: the check passes. A wider margin needs an ECO
+       round aimed at the track inputs or the shorter tree of SG-1.
+     - Sign-off ``slack`` in each whole run of the grade.
+   * - SG-5
+     - The grade's tile is sized by the part's rule from its own cell area,
+       which gave the same outline. A grade whose area moved would get
+       another outline.
+     - Minor
+     - The grade's committed abstract equals the part's, and the
+       ``rebuilt`` check fails on any other.
+     - ``rebuilt`` in each whole run of the grade.
+   * - SG-6
+     - Synthesis reports the clock out of reach, since its estimate times
+       the fabric's routes between break points, so it relaxes the whole
+       clock and the layout's repair does the work.
+     - Minor
+     - Recorded (run R26, section 3). False paths on those segments did not
+       change the estimate.
+     - None.
+   * - SG-7
+     - The layout flow repairs in the implementation mode, in which both
+       clocks run, and its last report there is -5.7 ps on the grade's
+       tile, while every signed-off mode meets.
+     - Note
+     - The sign-off modes are ``user``, ``config`` and ``shift``; the
+       implementation mode is the flow's superset and is not signed off.
+     - Sign-off ``slack``.

@@ -118,6 +118,7 @@ proc query {words} {
   return [eval $words]
 }
 
+file mkdir $build_dir/reports
 set report_file $build_dir/reports/${stage}.rpt
 set table  {}
 set detail {}
