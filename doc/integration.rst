@@ -10,7 +10,8 @@ Busanport-EFPGA integration notes
 =======
 
 The array is delivered as one hard block, ``efpga_top``, of 311.796 by
-322.920 um in release 1.2, with the eight tiles inside it. The SoC places it as a macro in orientation R0 and connects
+322.920 um in both speed grades of release 1.3 (section 8), with the eight
+tiles inside it. The SoC places it as a macro in orientation R0 and connects
 its ports as the interface specification lists them. Every user, register
 and test port lies on the block's south edge: the user ports of tile ``t``
 under that tile, and the register port, clocks and test ports near the
@@ -19,7 +20,8 @@ middle.
 2 Clocks and resets
 ===================
 
-``user_clk`` runs at up to 1.05 GHz and ``cfg_clk`` at up to 250 MHz. They
+``user_clk`` runs at up to 1.05 GHz in the 1.05 GHz part and up to
+1.15 GHz in the 1.15 GHz grade, and ``cfg_clk`` at up to 250 MHz in both. They
 are asynchronous, and either may be stopped while the other runs, except as
 the following rules require.
 
@@ -114,8 +116,9 @@ start the fabric.
 =======
 
 The block is handed over as the views in the following table, which
-``make views`` writes from the final databases. The tile's views are
-written beside them in the same form, for timing across the hierarchy.
+``make views`` writes from the final databases of a grade (``make views
+GRADE=1150mhz`` for the 1.15 GHz grade). The tile's views are written beside
+them in the same form, for timing across the hierarchy.
 
 ===========================  ==============================================================
 File                         Content
@@ -135,3 +138,43 @@ mode ``user`` without port drivers, whose delay the model would otherwise
 add to every arc. One set of extraction rules serves every corner, so the
 three SPEF files hold the same values. The constraints keep the port
 drivers and loads with which the block was signed off.
+
+8 Speed grades
+==============
+
+The block comes in two speed grades, 1.05 GHz and 1.15 GHz, of one RTL,
+die, pin placement and grid. Their abstracts are the same file, so the
+SoC's floorplan takes either in the same place. Their timing models and
+constraints differ, and an SoC that takes both must time each with its own
+views. ``cfg_clk`` runs at up to 250 MHz in both.
+
+The small views of each grade (abstracts, timing models and constraints)
+are committed under ``views/1050mhz`` and ``views/1150mhz``, and each whole
+sign-off run proves them equal to the views that it builds. The netlists,
+parasitics and GDS are written by ``make views`` and not committed. Their
+sums, the first 16 digits of SHA-256, are given in the following table,
+for the committed files and for the GDS of the release runs.
+
+==============================  ==================  ==================
+View                            1.05 GHz            1.15 GHz
+==============================  ==================  ==================
+``efpga_top.lef``               532f73b9793818a0    532f73b9793818a0
+``efpga_top_SS.lib``            729cd4f3c246a963    ff7f12dfe59d2d50
+``efpga_top_TT.lib``            06e0892edeaf3f63    b5f5d0bd7835d02c
+``efpga_top_FF.lib``            c63d203b9817fe5f    12322d22dddfebae
+``efpga_top_user.sdc``          d3039a91a1a6b14c    f0484c5bf1b60c95
+``efpga_top_config.sdc``        117dee21b0aed114    5cdda33321ea79c6
+``efpga_top_shift.sdc``         76669e7f2854f791    f67b96b63fd3a337
+``efpga_tile.lef``              48d5263e1e2af779    48d5263e1e2af779
+``efpga_tile_SS.lib``           949386c5ae9193f6    366c774e950e2e19
+``efpga_tile_TT.lib``           1d0012b6aacd3043    dae96609276abfd8
+``efpga_tile_FF.lib``           f8e29eb8b71583e2    7ae7eba15a864118
+``efpga_tile_user.sdc``         7db2818f9259d58a    1e0bfddb8e6666c7
+``efpga_tile_config.sdc``       e32f944b609744be    39d9b7f264cf20d7
+``efpga_tile_shift.sdc``        89755a4d39610046    76cc33c6aea391b7
+``efpga_top.gds``               77b6be2a4dcbcabf    2f60f448037b4e8f
+``efpga_tile.gds``              d57e2db0617f353e    437c8ff7f2668740
+==============================  ==================  ==================
+
+The GDS is written without dates in its headers, so that the same layout
+gives the same file, and its sum repeats from run to run.

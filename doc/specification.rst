@@ -753,3 +753,73 @@ every tile at the top. The project's own power run counts all eight tiles
 and the top, each window from one simulation of both routed netlists, with
 the sign-off's engine, corner and parasitics. The idle figure must be at
 most 15% of the virus figure.
+
+14 Speed grades
+===============
+
+The array is built in two speed grades from the same RTL, floorplan, die
+and tile outline, pins and channels, so that an SoC can place either in the
+same hole. Each grade has its own limits, constraints values, layouts,
+views and sign-off runs. The grades are listed in the following table.
+
+=========  ============  ===========  =====================================
+Grade      ``user_clk``  Period       Build
+=========  ============  ===========  =====================================
+1.05 GHz   1.05 GHz      952 ps       ``make signoff``, the default
+1.15 GHz   1.15 GHz      869 ps       ``make signoff GRADE=1150mhz``, 4 threads
+=========  ============  ===========  =====================================
+
+``cfg_clk`` stays at 250 MHz, and shift mode at 10 ns, in both grades. The
+1.15 GHz grade's settings differ from the 1.05 GHz part's only in the
+period, the tile's port shares, a longer synthesis and repair effort, and a
+BUFx4f SLVT buffer at each tile port in place of BUFx2 RVT. Its layouts
+were drawn at 4 threads, and the flow repeats them exactly only at that
+count.
+
+14.1 Tile port budgets
+----------------------
+
+A user-clock path across a tile edge must fit one period, counted from the
+mean arrival of the clock at the registers on each side. The share of the
+period outside the tile is its port budget, and the two sides of an edge
+add up to one period. In the 1.05 GHz part the driving tile of a track
+takes 40% and the receiving tile 60%, and a carry 55% and 45%, which left
+both sides with slack at 952 ps.
+
+At 869 ps the 1.05 GHz split left a carry's driving side short, and a
+track edge short on its receiving side. The 1.15 GHz shares follow the
+delays of each side, measured at SS in mode ``user`` with extracted
+parasitics on the grade's tiles (run R26), as the following table shows.
+
+==========  =============  =============  ==========  ==========
+Edge        Driving side   Receiving      1.05 GHz    1.15 GHz
+            delay (ps)     side (ps)      shares      shares
+==========  =============  =============  ==========  ==========
+Track       345.8          534.2          40 / 60     41 / 59
+Carry       502.3          303.9          55 / 45     60 / 40
+==========  =============  =============  ==========  ==========
+
+A track edge needs 880 ps by the flow's timing, 11 ps more than the period,
+so no split meets both sides there. The split of 41/59 leaves the two sides
+about equal, at -5.6 and +5.7 ps by the flow's timing on the final tile,
+and the sign-off's timing, whose input side comes out about 6 ps better,
+meets both with the input side worst at +0.1 ps (run R28). The carry split
+was set on the grade's first layout, where 60/40 leaves the driving side
+19 ps and the receiving side 44 ps. It is not the proportional split,
+which would be 62/38. The other shares (``user_rst``, ``fabric_live``,
+frames and scan) are those of the 1.05 GHz part, since each keeps at least
+39 ps of slack at 869 ps.
+
+14.2 Clock tree
+---------------
+
+Both grades build the tile's trees with the same settings. The tile's
+user-clock tree is 6 to 7 levels deep: 84% of its 1,216 sinks are memory
+bits behind three gates in series from the RTL (cluster gate, memory gate
+and the OR of the two clocks), the root buffer stands at the centroid of
+the four cluster gates, and each OR stands 18 to 30 um from its bits, so a
+buffer sits between the OR and the leaves (run R26). The builder's options
+did not shorten it. A cut of about two levels needs the memory gate and
+OR placed at their bits and a larger cluster gate, which neither grade has.
+The top's trunk, its strip delay chain and the skew shares of section 11
+are those of the 1.05 GHz part.

@@ -95,8 +95,34 @@ netlist to the next (attempts 5 and 6 below), so it was not kept. A real
 cut of about two levels needs a change of the design: the memory gate and
 OR placed at their bits, and a larger cluster gate. Neither was made in
 this release, whose RTL and floorplan stay as released. The grade's routed
-tile has 6 to 7 levels and about 280 ps at SS, against 8 levels and
+tile has about 270 ps at SS, against 8 levels and
 310.7 ps in release 1.2, and the top's trunk is unchanged.
+
+The trees of the finished layouts are given in the following table,
+before (the 1.05 GHz part of release 1.2, R27's layout) and after (the
+grade's final tile and top), from ``make clock-levels`` and the flow's
+clock reports with extracted parasitics, and from the flat timing in mode
+``user``. Insertion is min, mean and max in ps.
+
+==============================  ===============================  ===============================
+Figure                          1.05 GHz part                    1.15 GHz grade
+==============================  ===============================  ===============================
+Tile user_clk levels            8 for all 1,216 sinks            5 for 48, 6 for 256, 7 for 912
+Tile user_clk insertion, SS     307.9, 310.7, 315.6              264.0, 269.6, 273.6
+Tile user_clk insertion, FF     158.9, 165.8, 170.5              135.7, 144.3, 148.4
+Tile cfg_clk levels             4 for 4,079, 5 for 1,521         4 for 3,321, 5 for 2,279
+Skew inside a tile, SS and FF   7.8 and 11.6                     9.6 and 12.8
+Tile clock pins apart, SS, FF   4.7 and 11.2                     4.3 and 12.8
+Array insertion, SS             482.8 (early) to 583.4 (late)    437.8 (early) to 536.2 (late)
+Flat skew, SS with OCV          92.0 (13.3 nominal)              89.9 (14.6 nominal)
+Flat skew, FF                   63.1                             65.7
+==============================  ===============================  ===============================
+
+The grade's tile came out one level shallower on most sinks with the
+same settings, since its netlist and placement differ, and 41 ps earlier
+at SS. Of the flat skew at SS, 75 ps is still on-chip variation on the
+insertion that two registers in different halves of the array do not
+share.
 
 3 Attempts
 ==========
