@@ -54,7 +54,7 @@ lef  = "build/1150mhz/efpga_tile/efpga_tile.lef"
 gds  = "build/1150mhz/efpga_tile/final.gds"
 lib  = { slow = "build/1150mhz/efpga_tile/efpga_tile_SS.lib", typical = "build/1150mhz/efpga_tile/efpga_tile_TT.lib", fast = "build/1150mhz/efpga_tile/efpga_tile_FF.lib" }
 # The grade's own tile run, which the level check reads
-report = "build/signoff/efpga_tile_1150mhz"
+report = "build/signoff/efpga_tile_1150mhz/report.json"
 
 # ==========================================================================
 # Power
