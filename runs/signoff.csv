@@ -18,6 +18,25 @@ efpga_tile,setup_slack_ns,0.025175
 efpga_tile,synth_cells,39346
 efpga_tile,timed_endpoints,27224
 efpga_tile,wire_length_um,224595
+efpga_tile_1150mhz,bench_cfg_stall_cycles,0
+efpga_tile_1150mhz,bench_cycles,1906
+efpga_tile_1150mhz,bench_idle_end_ns,11379.3
+efpga_tile_1150mhz,bench_idle_start_ns,5679.3
+efpga_tile_1150mhz,bench_virus_end_ns,7595.3
+efpga_tile_1150mhz,bench_virus_start_ns,5687.3
+efpga_tile_1150mhz,cell_area_um2,5880.87
+efpga_tile_1150mhz,core_area_um2,8966.7
+efpga_tile_1150mhz,die_area_um2,9406.43
+efpga_tile_1150mhz,excepted_endpoints,7896
+efpga_tile_1150mhz,exceptions,20
+efpga_tile_1150mhz,hold_slack_ns,0.013284
+efpga_tile_1150mhz,max_delays_ns,14.869
+efpga_tile_1150mhz,period_ns,0.869
+efpga_tile_1150mhz,power_mw,20.6292
+efpga_tile_1150mhz,setup_slack_ns,0.000107
+efpga_tile_1150mhz,synth_cells,39026
+efpga_tile_1150mhz,timed_endpoints,27230
+efpga_tile_1150mhz,wire_length_um,225950
 efpga_top,bench_cfg_stall_cycles,0
 efpga_top,bench_cycles,1952
 efpga_top,bench_idle_end_ns,11915.3
