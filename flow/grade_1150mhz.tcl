@@ -16,8 +16,8 @@ set flow_threads 4
 
 # Port shares, passed to the constraints as PORT_SHARES. The driving tile
 # of a track takes 41% of the period and the receiving tile 59%, and a
-# carry 60% and 40%, in proportion to the delays on each side of the edge
-# (specification, section 14). The sign-off configurations state the same.
+# carry 60% and 40%, set from the delays on each side of the edge
+# (specification, section 14.1). The sign-off configurations state the same.
 set port_shares {
   efpga_tile.track_input_share  0.41
   efpga_tile.track_output_share 0.59
