@@ -814,7 +814,9 @@ frames and scan) are those of the 1.05 GHz part, since each keeps at least
 ---------------
 
 Both grades build the tile's trees with the same settings. The tile's
-user-clock tree is 6 to 7 levels deep: 84% of its 1,216 sinks are memory
+user-clock tree is 8 levels deep in the 1.05 GHz part (310.7 ps mean
+insertion at SS) and 5 to 7 in the 1.15 GHz grade (269.6 ps), since their
+netlists and placements differ. 84% of its 1,216 sinks are memory
 bits behind three gates in series from the RTL (cluster gate, memory gate
 and the OR of the two clocks), the root buffer stands at the centroid of
 the four cluster gates, and each OR stands 18 to 30 um from its bits, so a
@@ -823,3 +825,37 @@ did not shorten it. A cut of about two levels needs the memory gate and
 OR placed at their bits and a larger cluster gate, which neither grade has.
 The top's trunk, its strip delay chain and the skew shares of section 11
 are those of the 1.05 GHz part.
+
+14.3 Tile path budgets
+----------------------
+
+Each path class of section 8 must fit one period at SS with 5% on-chip
+variation and 30 ps of setup uncertainty. The worst slack of each class
+on the grade's tile, by the flow's timing in mode ``user`` with extracted
+parasitics (run R26), is given in the following table, beside the 1.05 GHz
+part's sign-off slack of its tile (25.2 ps over all classes, run R27).
+
+=================  ===========  =================================================
+Class              Slack (ps)   Largest stages
+=================  ===========  =================================================
+Fixed path 1       35.7         crossbar 274, LUT 278, F7/F8 68
+Fixed path 2       50.4         crossbar 275, carry 299
+One hop            59.8         crossbar 294, switch box 173
+Inputs             -5.6         crossbar 175, F7/F8 and flop select 158, port buffer 25
+Memory             252.0        LUT read 329, F7/F8 72
+Output ports       5.7          switch box 150, hold gate 26, port buffer 20
+=================  ===========  =================================================
+
+The sign-off command times the input class about 6 ps better than the flow,
+and its worst path of the tile meets by 0.1 ps (run R28).
+
+14.4 Vt share, power and drop
+-----------------------------
+
+The grade's repair takes more SLVT cells: 13.0% of the tile's cells and
+3.7% of the top's at placement, against the part's 8.9% and 0.1%, and
+within the limit of 32% per level. At 1.15 GHz the tile draws 20.63 mW
+over the virus window and the array 168.13 mW by the sign-off's power
+check, and the static drop at 1.25 times the virus power is 2.01% on VDD
+and 2.28% on VSS for the array, against 3%, with the grid of section 12
+unchanged (run R29).

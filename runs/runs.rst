@@ -61,6 +61,14 @@ R24  Top    GDS                 56.0      0.0       7.8   0         0       6,87
 R24  Top    Sign-off (partial)  56.9      \-        8.6   \-        \-      6,872
 R25  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
 R25  Top    Sign-off            56.9      \-        8.6   \-        0       6,872
+R26  Tile   GDS 1.15 GHz #0     -36.0     -7,005.6  14.2  \-        \-      \-
+R26  Top    GDS 1.15 GHz #0     -13.8     -175.4    7.0   \-        \-      \-
+R26  Tile   GDS 1.15 GHz #8     -5.7      -54.3     13.8  \-        0       42,760
+R26  Top    GDS 1.15 GHz #8     52.1      0.0       7.0   \-        0       6,560
+R27  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
+R27  Top    Sign-off            56.9      \-        8.6   \-        0       6,872
+R28  Tile   Sign-off 1.15 GHz   0.1       \-        13.3  \-        0       42,760
+R29  Top    Sign-off 1.15 GHz   50.0      \-        8.0   \-        0       6,560
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -76,7 +84,13 @@ is ``make signoff`` from a clean checkout after the reset level was added,
 and R23 the top laid out again after its timing exception was changed.
 R24 is the area recovery of release 1.2 (stored form, reshaped tile, held
 clock trunk), and R25 ``make signoff`` from a clean checkout of release
-1.2, which rebuilt R24's layouts unchanged.
+1.2, which rebuilt R24's layouts unchanged. R26 is the closure of the
+1.15 GHz grade, whose tile slacks here are the flow's in its
+implementation mode (both clocks running); its record gives the signed-off
+modes. R27 and R28 are ``make signoff`` of release 1.3 from clean
+checkouts, the 1.05 GHz part and the 1.15 GHz grade, and R29 the grade's
+top sign-off again on R28's build after its configuration was corrected;
+R28's record describes R29 too.
 Overflow counts the gcell edges short of tracks after global routing; the
 tracks over capacity that detailed routing absorbs are given in the
 records.
@@ -108,3 +122,6 @@ records.
    r22_release_signoff
    r24_area_recovery
    r25_release_signoff
+   r26_grade_closure
+   r27_release_signoff
+   r28_grade_signoff
