@@ -214,3 +214,34 @@ dynamic power. The recovered tile's repair at placement chose 3,749 SLVT
 cells where release 1.1's tile had 3,142, which raised each tile's leakage
 from 0.057 to 0.075 mW in the idle window and its logic power in the virus
 window, so release 1.2 gives area but no power.
+
+8 The 1.15 GHz grade
+====================
+
+The 1.15 GHz grade has the same die, bumps and grids, and its power rises
+with the clock: the testbench's workload runs at 0.869 ns, so every
+toggle comes 9.5% more often. Its figures come from run R28 and are given
+beside the 1.05 GHz part's (R27) in the following table.
+
+======================================  ==================  ==================  ======
+Figure                                  1.05 GHz (R27)      1.15 GHz (R28)      Limit
+======================================  ==================  ==================  ======
+Tile power, sign-off                    18.21 mW            20.63 mW            \-
+Array power, sign-off                   148.46 mW           168.13 mW            \-
+Tile drop, VDD and VSS                  0.33%, 0.34%        0.40%, 0.39%            0.8%
+Top drop, VDD and VSS                   1.09%, 1.26%        1.27%, 1.43%            1.6%
+Array at 1.25 times, VDD and VSS        1.74%, 2.00%        2.01%, 2.28%            3%
+Windows above their share               0                   0            0
+Virus power, ``make idle-power``        133.2 mW            150.7 mW            \-
+Idle power, ``make idle-power``         1.612 mW (1.21%)    1.945 mW (1.29%)            15%
+======================================  ==================  ==================  ======
+
+The tile's power rose by 13%, more than the clock's 9.5%: the grade's
+tile holds 13.0% SLVT cells at placement against the part's 8.9%, which
+raised its leakage from 0.049 to 0.072 mW at TT, and its repair added
+buffers on the port paths. The drop rose with it, and every level stays
+within its share at 1.25 times the virus power: the tile 0.50% and 0.49%
+against 1.0%, the top 1.59% and 1.79% against 2.0%, the array 2.01% and
+2.28% against 3%. The worst places are those of the 1.05 GHz part: a
+repair buffer in the tile, a tile clock buffer of the trunk on VDD and the
+pins of ``u_tile_7`` on VSS at the top.

@@ -236,7 +236,8 @@ equal to those of a rebuild of the same commit, and R28 the grade's
 
 CI (``.ci/run``) took 53 minutes on release 1.2 (R25). Release 1.3 adds
 only the grade's configurations, lock and design files to it, which took
-1.3 minutes. CI was not run whole on release 1.3 in this session: a clean
+0.5 minutes on a clean clone of the landing commit with the machine
+otherwise idle. CI was not run whole on release 1.3 in this session: a clean
 run was started beside R27 and R28 and stopped after its first three
 steps (the bench and lock at both levels, 2.6 minutes each, and the top's
 mutants, 24.5 minutes at the lowest priority on a loaded machine), to give

@@ -56,19 +56,20 @@ the runs took five times as long.
 2 Results
 =========
 
-The results of the sign-off command's function checks in run R25 (release
-1.2, ``make signoff`` from a clean checkout) are given in the following
-table. Release 1.1 (R22 and R23) gave the same figures.
+The results of the sign-off command's function checks in runs R27 (the
+1.05 GHz part) and R28 (the 1.15 GHz grade, whose testbench runs at
+0.869 ns), each ``make signoff`` from a clean checkout of release 1.3, are
+given in the following table. Release 1.2 (R25) gave the 1.05 GHz figures.
 
-=====================================  ==================  ==================
-Check                                  Tile                Top
-=====================================  ==================  ==================
-Lock, design and bench                 pass                pass
-Mutants, all modules (bar 85%)         100%                96.7%
-Mutants, control logic (bar 70%)       100%                100%
-Coverage (90% lines and branches)      100% and 100%       100% and 100%
-Gate-level simulation                  18 of 18            18 of 18
-=====================================  ==================  ==================
+=====================================  ==============  ==============  ==============  ==============
+Check                                  Tile 1.05 GHz   Top 1.05 GHz    Tile 1.15 GHz   Top 1.15 GHz
+=====================================  ==============  ==============  ==============  ==============
+Lock, design and bench                 pass            pass            pass         pass
+Mutants, all modules (bar 85%)         100%            96.7%           100%         96.7%
+Mutants, control logic (bar 70%)       100%            100%            100%        100%
+Coverage (90% lines and branches)      100%, 100%      100%, 100%      100%, 100%        100%, 100%
+Gate-level simulation                  18 of 18        18 of 18        18 of 18         18 of 18
+=====================================  ==============  ==============  ==============  ==============
 
 Until R21 the nine runs of the top's synthesised netlist stopped at time 0
 from one random start, because the fabric's live flag could be high before
@@ -82,7 +83,9 @@ runs take about 27 s together in Verilator.
 ================
 
 The project's own checks cover what the sign-off command does not. Their
-results in run R25 are given in the following table.
+results in run R27 (the 1.05 GHz part, the same figures as release 1.2's
+R25) are given in the following table, and the 1.15 GHz grade's (R28)
+after it.
 
 ========================================  ===============================================================
 Check                                     Result
@@ -109,6 +112,18 @@ Drop maps (``make ir-maps``)              At 1.25 times the virus power the wors
                                           1.74% on VDD and 2.00% on VSS against 3%, and no 5 um window is
                                           above its level's share
 ========================================  ===============================================================
+
+The 1.15 GHz grade's checks ran on R28's layouts: the flat timing, the
+scan shift and the four-state runs on a linked copy of R28's build at its
+commit (eee6aff), and the drop maps and the idle power on R29's top run
+with R28's tile run. The flat timing met in every mode and corner, with
+setup 35.7 ps at SS and hold 7.7 ps at FF, a skew across all user-clock
+registers of 89.9 ps at SS and 65.7 ps at FF, and a shortest hop through a
+switch box of 188.1 ps at SS and 98.2 ps at FF. The scan shift flushed
+every chain of both netlists with no wrong bit, and the four-state runs
+passed 9 of 9 on the RTL and 9 of 9 on the netlists at 0.869 ns. At 1.25
+times the virus power the worst cell of the array drops 2.01% on VDD and
+2.28% on VSS, with no 5 um window above its level's share. ``make idle-power`` gave 1.945 mW in the idle window against 150.7 mW in the virus window, 1.29%.
 
 Each check was seen to fail on a bad input: for the scan shift a cut chain
 link, flops swapped between chains, an open memory clock gate and a stuck
