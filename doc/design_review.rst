@@ -456,8 +456,9 @@ is given with its disposition.
      - CI took 53 minutes against its aim of 30.
      - Minor
      - The grade adds only its configurations, lock and design files to CI
-       (about 1.3 minutes). Its tile's early check took 15 minutes on a
-       loaded machine, so the grade's early checks are left out of CI.
+       (0.5 minutes alone, 1.3 on a loaded machine). Its tile's early check
+       took 15 minutes on a loaded machine, so the grade's early checks are
+       left out of CI.
      - CI time in the release record.
    * - SG-4
      - The grade's worst tile path, a track input into a slice flop, meets
