@@ -372,14 +372,17 @@ views: views-tile views-top
 views-tile: $(VIEWS_DIR)/$(TILE)/SHA256SUMS
 views-top: $(VIEWS_DIR)/$(TOP)/SHA256SUMS
 
-# $(call level_views,LEVEL_DIR,LEVEL,SDC)
-# One session a corner and one a mode, then a list of sums of the views
+# $(call level_views,LEVEL_DIR,LEVEL,SDC,MODEL_MODE)
+# One session a corner and one a mode, then a list of sums of the views.
+# The corner sessions write the timing models in MODEL_MODE: the tile's in
+# the implementation mode, with both clocks running, as the top's layout
+# and sign-off read them.
 define level_views
 	@rm -rf $(VIEWS_DIR)/$(2)
 	@mkdir -p $(VIEWS_DIR)/$(2) $(1)/logs
 	cp $(1)/final.gds $(VIEWS_DIR)/$(2)/$(2).gds
 	@for corner in $(CORNERS); do \
-	  LEVEL=$(2) STAGE=views_$$corner CORNER=$$corner TIMING_VIEW=1 CLOCK_TREE_BUILT=1 INPUT=$(1)/6_1_fill.odb SDC=$(3) \
+	  LEVEL=$(2) STAGE=views_$$corner CORNER=$$corner SIGNOFF_MODE=$(4) TIMING_VIEW=1 CLOCK_TREE_BUILT=1 INPUT=$(1)/6_1_fill.odb SDC=$(3) \
 	    BUILD_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR)/$(2) $(PNR) $(1)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
@@ -392,10 +395,10 @@ define level_views
 endef
 
 $(VIEWS_DIR)/$(TILE)/SHA256SUMS: $(TILE_DIR)/final.gds flow/views.tcl flow/open.tcl $(TILE_SDC)
-	$(call level_views,$(TILE_DIR),$(TILE),$(TILE_SDC))
+	$(call level_views,$(TILE_DIR),$(TILE),$(TILE_SDC),implementation)
 
 $(VIEWS_DIR)/$(TOP)/SHA256SUMS: $(TOP_DIR)/final.gds flow/views.tcl flow/open.tcl $(TOP_SDC) $(TILE_VIEWS)
-	$(call level_views,$(TOP_DIR),$(TOP),$(TOP_SDC))
+	$(call level_views,$(TOP_DIR),$(TOP),$(TOP_SDC),user)
 
 # The small views (abstract, timing models, constraints) are committed for
 # each grade under views/GRADE, and each whole sign-off run compares them

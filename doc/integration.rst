@@ -133,9 +133,16 @@ File                         Content
 ``SHA256SUMS``               Sums of the files above
 ===========================  ==============================================================
 
-Each timing model is written at its own corner from the constraints of
-mode ``user`` without port drivers, whose delay the model would otherwise
-add to every arc. One set of extraction rules serves every corner, so the
+Each timing model is written in a session of its own at its corner,
+without port drivers, whose delay the model would otherwise add to every
+arc. The top's models are written in mode ``user``. The tile's are written
+in the implementation mode, in which ``user_clk`` and ``cfg_clk`` both run,
+and are the models with which the top was laid out and signed off. They
+hold the setup and hold of every input, the clock-to-output of every
+output, and the period and pulse-width checks of both clock pins, so the
+frame pins ``cfg_frame_in`` and ``cfg_frame_out`` are timed on ``cfg_clk``
+and the fabric's pins on ``user_clk``. A mode's held clock or pin is set by
+the constraints of that mode. One set of extraction rules serves every corner, so the
 three SPEF files hold the same values. The constraints keep the port
 drivers and loads with which the block was signed off.
 
