@@ -12,8 +12,8 @@ import time
 # --------------------------------------------------------------------------
 
 STEPS = [
-    ("bench_tile",   "signoff run signoff/efpga_tile.toml --only lock,design,bench --out build/ci/bench_tile"),
-    ("bench_top",    "signoff run signoff/efpga_top.toml --only lock,design,bench --out build/ci/bench_top"),
+    ("bench_tile",   "signoff run signoff/efpga_tile.toml --only lock,design,bench,coverage --out build/ci/bench_tile"),
+    ("bench_top",    "signoff run signoff/efpga_top.toml --only lock,design,bench,coverage --out build/ci/bench_top"),
     ("mutants_top",  "signoff run signoff/efpga_top.toml --only mutants --out build/ci/mutants_top"),
     ("mutants_tile", "signoff run signoff/efpga_tile.toml --only mutants --out build/ci/mutants_tile"),
     ("flow",         "make -j3 flow"),

@@ -119,7 +119,7 @@ level off.
 
 | Command | Result |
 |---|---|
-| `make check` | The landing checks (the test command): testbench and lock at both levels, mutants, the flow at full size through detailed routing with its checks, early constraint checks, equivalence, all of the 1.05 GHz part, and the 1.15 GHz grade's configurations, lock and design files |
+| `make check` | The landing checks (the test command): testbench, coverage and lock at both levels, mutants, the flow at full size through detailed routing with its checks, early constraint checks, equivalence, all of the 1.05 GHz part, and the 1.15 GHz grade's configurations, lock and design files |
 | `make flow` | Both levels from RTL to GDS, with the tile's hand-off views |
 | `GRADE=1150mhz` | Given to any target, builds the 1.15 GHz grade in `build/1150mhz` from `flow/grade_1150mhz.tcl` and signs it off with `signoff/*_1150mhz.toml`; without it the 1.05 GHz part is built |
 | `make signoff` | Both levels to GDS, the full sign-off run at each level, and the project's own checks (flat timing, scan shift, four-state run, idle power, drop maps) |
