@@ -25,10 +25,11 @@ middle.
 are asynchronous, and either may be stopped while the other runs, except as
 the following rules require.
 
-* ``user_clk`` must run while ``cfg_rst_n`` is held, so that the
-  configuration reset can end user mode.
-* At power-up both resets are held together for at least eight
-  ``cfg_clk`` cycles with both clocks running.
+* ``cfg_rst_n`` is held for at least eight ``cfg_clk`` cycles, and at
+  least four ``user_clk`` cycles plus three ``cfg_clk`` cycles, with
+  ``user_clk`` running, so that the configuration reset can end user mode.
+* At power-up both resets are held together for that length with both
+  clocks running.
 * ``user_rst_n`` is held for at least two ``user_clk`` cycles.
 * Both resets must be low from the moment the supply is up. The two flops
   behind the fabric's live flag have no reset value, so the fabric is held

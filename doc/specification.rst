@@ -478,9 +478,10 @@ Both resets are synchronous to their own clocks and active low.
 ===============  ===================================  ==========================================================
 Reset            Minimum length                       Effect alone
 ===============  ===================================  ==========================================================
-``cfg_rst_n``    8 ``cfg_clk`` cycles, ``user_clk``   Clears ``CONTROL``, ``STATUS.ERROR``, ``FRAME_COUNT``,
-                 running                              both word indexes, the readback state, pending shifts,
-                                                      the staging frame and the readback buffers.
+``cfg_rst_n``    8 ``cfg_clk`` cycles, and 4          Clears ``CONTROL``, ``STATUS.ERROR``, ``FRAME_COUNT``,
+                 ``user_clk`` cycles plus 3           both word indexes, the readback state, pending shifts,
+                 ``cfg_clk`` cycles, with             the staging frame and the readback buffers.
+                 ``user_clk`` running
                                                       ``reg_ack`` is low. In user mode the request falls, so
                                                       user mode ends through the ordinary handshake.
                                                       Configuration bits are kept
@@ -492,10 +493,12 @@ Reset            Minimum length                       Effect alone
                                                       m+2. The mode and the configuration bits are kept
 ===============  ===================================  ==========================================================
 
-The configuration reset's length covers the request's synchronizer, the
-user-domain mode register and the acknowledge's synchronizer, so the
-controller leaves reset in configuration mode. At power-up both resets are
-held together for the configuration reset's minimum length.
+After the request falls, the live flag falls within four ``user_clk``
+cycles (the request's synchronizer, which may resolve one edge late, and
+the mode register), and the acknowledge within three ``cfg_clk`` cycles
+after it. The configuration reset's length covers both, so the controller
+leaves reset in configuration mode at any ``user_clk`` frequency. At
+power-up both resets are held together for that length.
 
 The live flag and the registered copy of ``user_rst_n`` have no reset value.
 ``fabric_live`` is therefore also gated by the OR of the two reset levels.
