@@ -111,7 +111,10 @@ The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 5 are clocked by ``cfg_clk`` and chains 6 and 7 by
 ``user_clk``. ``scan_en`` and ``test_mode`` are held low in functional use.
 While ``test_mode`` is high the fabric is held, so shifted data can never
-start the fabric.
+start the fabric. The two flops behind the fabric's live flag keep their
+shifted values when ``test_mode`` falls, so ``test_mode`` falls only while
+both resets are held. The resets are then held for the power-up length
+(section 2), and a bitstream is loaded before user mode.
 
 7 Views
 =======

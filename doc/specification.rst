@@ -437,9 +437,9 @@ the two reset levels and the inverse of ``test_mode``. Apart from the reset
 levels it is built from registers, so no port reaches the hold gates or the
 memory write gates on a timed path within a cycle. It is low from the first
 user clock edge while the user reset is held, low while both resets are
-held, and low whenever test data stands in the configuration bits. It rises only while
-``user_rst`` is high, which an assertion checks, so the slice flops load
-their initial values on the edge at which it is first seen high.
+held, and low while ``test_mode`` is high. It rises only while ``user_rst``
+is high, which an assertion checks, so the slice flops load their initial
+values on the edge at which it is first seen high.
 
 5.5 I/O blocks
 --------------
