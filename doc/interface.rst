@@ -81,7 +81,8 @@ Address    Name                 Access  Content
 0x0000     ``ID``               R       0x45465041
 0x0001     ``PARAMS``           R       [7:0] tiles (8), [15:8] clusters per tile, [31:16] frames
                                         per tile (``CHAIN_DEPTH``)
-0x0002     ``CONTROL``          RW      [0] ``USER`` request, [15:8] ``TILE_ENABLE``
+0x0002     ``CONTROL``          RW      [0] ``USER`` request, [15:8] ``TILE_ENABLE``, bit
+                                        ``8+t`` enabling tile ``t`` (``u_tile_t``)
 0x0003     ``STATUS``           R/W1C   [0] ``USER_ACTIVE``, [1] ``MODE_BUSY``,
                                         [2] ``READBACK_ACTIVE``, [3] ``ERROR``, [31:16]
                                         ``FRAME_COUNT``
@@ -109,8 +110,8 @@ sets ``STATUS.ERROR``.
 A bitstream is ``8 * CHAIN_DEPTH`` words, written to ``FRAME_DATA`` in
 order. Word ``8f + t`` is frame ``f`` of tile ``t``. The frame format is
 given in the block specification, section 4. The eighth word of each frame
-makes every tile shift on the next edge. ``STATUS.FRAME_COUNT`` then
-advances by one. Words may be written on every edge.
+makes every tile shift on the next edge. ``STATUS.FRAME_COUNT`` advances
+on the edge that takes the eighth word. Words may be written on every edge.
 
 The frame that each shift pushes out of a tile is kept in that tile's
 readback buffer. Eight ``READBACK_DATA`` reads after a load shift return it,
@@ -138,7 +139,9 @@ value. Writing ``USER`` = 0 stops all tiles on one edge. Configuration mode
 returns once ``STATUS.USER_ACTIVE`` reads 0.
 
 A write of ``TILE_ENABLE`` while user mode is active is stored and takes
-effect at the next entry.
+effect at the next entry. A change of ``CONTROL.USER`` keeps the staged
+words and the load's word index, so the words written after user mode
+complete a partial frame.
 
 Software must wait until ``STATUS.MODE_BUSY`` reads 0 after each change of
 ``CONTROL.USER`` before it changes ``CONTROL`` again or starts a load or a
@@ -155,7 +158,8 @@ given in the following table.
 Case                                                   Outcome
 =====================================================  =====================================================
 ``FRAME_DATA`` write while a load shift is pending     The word is stored. The shift takes the earlier frame
-``READBACK_DATA`` read while a shift is pending        The read returns the frame that the shift captures
+``READBACK_DATA`` read while a shift is pending        The read returns tile 0's word of the frame that
+                                                       the shift captures, and the next read tile 1's
 ``READBACK_DATA`` read in the cycle after              The read returns frame 0 of tile 0
 ``READBACK_START``
 ``FRAME_DATA`` write during a readback                 The readback ends. Loading continues from the

@@ -398,11 +398,13 @@ therefore returns the tile's ``cfg_frame_out``, which that shift will
 capture.
 
 A ``READBACK_DATA`` read with no readback active returns the buffer of the
-word index's tile, advances the index, and shifts nothing. Each load shift
-clears the readback word index, so eight reads after a load shift return
+word index's tile, advances the index, and shifts nothing. The edge that
+takes a frame's eighth word also clears the readback word index, so a read
+in the next cycle returns the word that the load shift takes out of tile 0
+and leaves the index at 1. Eight reads after a load shift therefore return
 the frame that left each tile. A ``FRAME_DATA`` write ends an active
-readback. A ``READBACK_START`` outside configuration mode changes nothing and
-sets ``STATUS.ERROR``.
+readback. A ``READBACK_START`` outside configuration mode changes nothing
+and sets ``STATUS.ERROR``.
 
 5.4 Modes and the mode change
 -----------------------------
@@ -458,6 +460,14 @@ NAND of the data with ``user_rst_n`` (input) or with the inverse of the
 clear (output). A scan unload of the top's user-clock chains shows both
 registers' stored complement.
 
+Outgoing east wire ``i`` of tile ``t`` drives incoming west wire ``i`` of
+tile ``t+1`` in the same row, and outgoing west wire ``i`` of tile ``t+1``
+drives incoming east wire ``i`` of tile ``t``. Outgoing north wire ``i`` of
+tile ``t`` in row 0 drives incoming south wire ``i`` of tile ``t+4``, and
+outgoing south wire ``i`` of tile ``t+4`` drives incoming north wire ``i``
+of tile ``t``. The ``carry_out`` of tile ``t`` in row 0 drives the
+``carry_in`` of tile ``t+4``.
+
 The array's other outer edges are tied off. Incoming west wires of tiles 0
 and 4, incoming east wires of tiles 3 and 7, incoming north wires of tiles 4
 to 7 and the carry-in of tiles 0 to 3 are driven low. The outgoing wires on
@@ -479,12 +489,12 @@ Both resets are synchronous to their own clocks and active low.
 Reset            Minimum length                       Effect alone
 ===============  ===================================  ==========================================================
 ``cfg_rst_n``    8 ``cfg_clk`` cycles, and 4          Clears ``CONTROL``, ``STATUS.ERROR``, ``FRAME_COUNT``,
-                 ``user_clk`` cycles plus 3           both word indexes, the readback state, pending shifts,
-                 ``cfg_clk`` cycles, with             the staging frame and the readback buffers.
-                 ``user_clk`` running
-                                                      ``reg_ack`` is low. In user mode the request falls, so
-                                                      user mode ends through the ordinary handshake.
-                                                      Configuration bits are kept
+                 ``user_clk`` cycles plus 3           both word indexes, the readback state, the staging
+                 ``cfg_clk`` cycles, with             frame and the readback buffers. A shift pending at the
+                 ``user_clk`` running                 edge that first samples the reset low does not happen,
+                                                      so its frame is lost. ``reg_ack`` is low. In user mode
+                                                      the request falls, so user mode ends through the
+                                                      ordinary handshake. Configuration bits are kept
 ``user_rst_n``   2 ``user_clk`` cycles                With the port first sampled low at edge k, the I/O
                                                       registers load 0 from edge k, and the fabric is held
                                                       and every slice flop loads its initial value from
