@@ -25,10 +25,11 @@ middle.
 are asynchronous, and either may be stopped while the other runs, except as
 the following rules require.
 
-* ``user_clk`` must run while ``cfg_rst_n`` is held, so that the
-  configuration reset can end user mode.
-* At power-up both resets are held together for at least eight
-  ``cfg_clk`` cycles with both clocks running.
+* ``cfg_rst_n`` is held for at least eight ``cfg_clk`` cycles, and at
+  least four ``user_clk`` cycles plus three ``cfg_clk`` cycles, with
+  ``user_clk`` running, so that the configuration reset can end user mode.
+* At power-up both resets are held together for that length with both
+  clocks running.
 * ``user_rst_n`` is held for at least two ``user_clk`` cycles.
 * Both resets must be low from the moment the supply is up. The two flops
   behind the fabric's live flag have no reset value, so the fabric is held
@@ -110,7 +111,10 @@ The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 5 are clocked by ``cfg_clk`` and chains 6 and 7 by
 ``user_clk``. ``scan_en`` and ``test_mode`` are held low in functional use.
 While ``test_mode`` is high the fabric is held, so shifted data can never
-start the fabric.
+start the fabric. The two flops behind the fabric's live flag keep their
+shifted values when ``test_mode`` falls, so ``test_mode`` falls only while
+both resets are held. The resets are then held for the power-up length
+(section 2), and a bitstream is loaded before user mode.
 
 7 Views
 =======
