@@ -418,23 +418,29 @@ commit-views: views
 # Route delay table
 # --------------------------------------------------------------------------
 
-# Delay of each route stage that the break points cut, from the routed
-# tile and its extracted parasitics at SS and FF, as a table for the
-# documents
+# Delay of each launch, route, capture and clock stage that a route
+# through the break points sums, from the routed tile and top and their
+# extracted parasitics at SS and FF, as the grade's section of the
+# route delay table
 DELAY_DIR     ?= $(BUILD_ROOT)/delay_table
 DELAY_CORNERS := SS FF
 RUN           ?=
 
 .PHONY: delay-table
-delay-table: $(TILE_DIR)/final.gds flow/delay_table.tcl scripts/delay_table.py
+delay-table: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/delay_table.tcl flow/delay_table_top.tcl scripts/delay_table.py
 	@mkdir -p $(DELAY_DIR)/logs
 	@for corner in $(DELAY_CORNERS); do \
 	  LEVEL=$(TILE) STAGE=delay_table_$$corner CORNER=$$corner CLOCK_TREE_BUILT=1 SIGNOFF_MODE=user \
 	    INPUT=$(TILE_DIR)/6_1_fill.odb SDC=$(TILE_SDC) BUILD_DIR=$(TILE_DIR) SPEF=$(TILE_DIR)/final.spef \
 	    DELAY_TABLE=$(DELAY_DIR)/delay_table_$$corner.tsv \
 	    $(PNR) $(DELAY_DIR)/logs/delay_table_$$corner.log flow/delay_table.tcl > /dev/null || exit 1; \
+	  LEVEL=$(TOP) STAGE=delay_table_top_$$corner CORNER=$$corner CLOCK_TREE_BUILT=1 SIGNOFF_MODE=user \
+	    INPUT=$(TOP_DIR)/6_1_fill.odb SDC=$(TOP_SDC) BUILD_DIR=$(TOP_DIR) SPEF=$(TOP_DIR)/final.spef \
+	    DELAY_TABLE=$(DELAY_DIR)/delay_table_top_$$corner.tsv \
+	    $(PNR) $(DELAY_DIR)/logs/delay_table_top_$$corner.log flow/delay_table_top.tcl > /dev/null || exit 1; \
 	done
-	python3 scripts/delay_table.py --tables $(DELAY_DIR) --out doc/delay_table.rst --run "$(RUN)"
+	python3 scripts/delay_table.py --tables $(DELAY_DIR) --out doc/delay_table.rst --run "$(RUN)" \
+	  --grade $(GRADE_NAME) --period-ns $(PERIOD_NS)
 
 # --------------------------------------------------------------------------
 # Port timing
