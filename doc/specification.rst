@@ -580,9 +580,25 @@ simulation run. The paths from ``cfg_rst_n``, which moves the level only
 while ``user_rst_n`` is low, are bounded by ``set_max_delay`` to one
 configuration cycle.
 
-Longer chains are timed per bitstream from the delay table that is handed
-over (Route delay table, section 2). Configuration bits are static in user
+Longer routes and carry chains, and chains through the logic of several
+slices, are timed per bitstream from the route delay table that is handed
+over. A route is summed from its launch, route, logic and capture stages
+and the clock arrival at the tiles it joins, as section 2 of that table
+gives, with the figures of its section 3 for the 1.05 GHz part and of its
+section 4 for the 1.15 GHz grade. Configuration bits are static in user
 mode. The memory slice's bits are timed on ``user_clk``.
+
+The handed-over data leaves the following routes untimed, as known misses.
+
+1. A route whose sum exceeds the period. Each row bounds every instance
+   of its stage, and the figures of single instances are not handed over,
+   so such a route is refused even where its own instances would meet.
+   A route of two hops from a flop into a LUT of the neighbouring tile is
+   one, at SS in both grades (Route delay table, sections 3.4 and 4.4).
+2. The share of any route that comes from the top's own drivers and
+   loads at the tile pins. The rows take each tile pin as the tile's
+   constraints drive and load it (BUFx2 on a data pin, BUFx4 on the clock
+   pin, 3 fF on an output), and the table does not bound the difference.
 
 9 Test
 ======
