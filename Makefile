@@ -442,6 +442,18 @@ delay-table: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/delay_table.tcl flo
 	python3 scripts/delay_table.py --tables $(DELAY_DIR) --out doc/delay_table.rst --run "$(RUN)" \
 	  --grade $(GRADE_NAME) --period-ns $(PERIOD_NS)
 
+# The table's worked example against flat timing of one such route, after
+# make delay-table on the same layouts
+.PHONY: delay-check
+delay-check: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds flow/delay_check.tcl scripts/delay_table.py
+	@mkdir -p $(DELAY_DIR)/logs
+	@for corner in $(DELAY_CORNERS); do \
+	  TILE_DIR=$(TILE_DIR) TOP_DIR=$(TOP_DIR) CORNER=$$corner SIGNOFF_MODE=user \
+	    DELAY_CHECK=$(DELAY_DIR)/delay_check_$$corner.tsv \
+	    $(PNR) $(DELAY_DIR)/logs/delay_check_$$corner.log flow/delay_check.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/delay_table.py --tables $(DELAY_DIR) --check --grade $(GRADE_NAME) --period-ns $(PERIOD_NS)
+
 # --------------------------------------------------------------------------
 # Port timing
 # --------------------------------------------------------------------------

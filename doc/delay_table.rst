@@ -118,7 +118,9 @@ of hold uncertainty and a derate of 5%.
 
 Each figure is the bound over every instance in the tile, so a sum bounds
 every route of that shape, and the sum of one route's own instances can
-only be smaller.
+only be smaller. ``make delay-check`` times the worked example's route in
+flat timing of the array with that route's own break points enabled, and
+fails where the table's sums do not bound it.
 
 3 1.05 GHz part
 ===============

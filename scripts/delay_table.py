@@ -194,20 +194,7 @@ def grade_section(corners, grade, run, period):
     if unused:
         fail(f"stages with no row: {sorted(unused)}")
 
-    # Worked example: latest values less the capturing tile's earliest
-    # clock for setup, and the reverse for hold
-    example = []
-    totals = {corner: [0.0, 0.0] for corner in CORNERS}
-    for label, key, sign in EXAMPLE:
-        _, values = figures(corners, key)
-        cells = []
-        for corner in CORNERS:
-            low, high = values[corner]
-            late, early = (high, low) if sign > 0 else (-low, -high)
-            totals[corner][0] += late
-            totals[corner][1] += early
-            cells += [f"{late:.0f}", f"{early:.0f}"]
-        example.append([label] + cells)
+    example, totals = example_sums(corners)
     example.append(["Sum"] + [f"{value:.0f}" for corner in CORNERS for value in totals[corner]])
     setup_room = period - totals["SS"][0]
     hold_room = min(totals[corner][1] for corner in CORNERS)
@@ -269,6 +256,54 @@ def grade_section(corners, grade, run, period):
     return heading, "\n".join(lines)
 
 
+# Worked example: latest values less the capturing tile's earliest clock
+# for setup, and the reverse for hold
+def example_sums(corners):
+    example = []
+    totals = {corner: [0.0, 0.0] for corner in CORNERS}
+    for label, key, sign in EXAMPLE:
+        _, values = figures(corners, key)
+        cells = []
+        for corner in CORNERS:
+            low, high = values[corner]
+            late, early = (high, low) if sign > 0 else (-low, -high)
+            totals[corner][0] += late
+            totals[corner][1] += early
+            cells += [f"{late:.0f}", f"{early:.0f}"]
+        example.append([label] + cells)
+    return example, totals
+
+
+# The example's sums must bound the flat timing of one such route: no
+# less for setup and no more for hold
+def check_example(corners, folder):
+    _, totals = example_sums(corners)
+    failed = False
+    for corner in CORNERS:
+        path = os.path.join(folder, f"delay_check_{corner}.tsv")
+        if not os.path.isfile(path):
+            fail(f"no {path}")
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        header = ["corner", "setup_ps", "hold_ps", "setup_start", "setup_end"]
+        if len(lines) != 2 or lines[0].split("\t") != header:
+            fail(f"{path}: not a header and one line of {header}")
+        fields = lines[1].split("\t")
+        if len(fields) != len(header) or fields[0] != corner:
+            fail(f"{path}: unparsed line {lines[1]!r}")
+        try:
+            setup, hold = float(fields[1]), float(fields[2])
+        except ValueError:
+            fail(f"{path}: unparsed figures {fields[1]!r} {fields[2]!r}")
+        table_setup, table_hold = totals[corner]
+        verdict = "bounds" if table_setup >= setup and table_hold <= hold else "FAILS"
+        failed |= verdict == "FAILS"
+        print(f"{corner}: flat setup {setup:.1f} ps against the table's {table_setup:.1f} ps, "
+              f"flat hold {hold:.1f} ps against the table's {table_hold:.1f} ps: the table {verdict} the route "
+              f"({fields[3]} -> {fields[4]})")
+    return 1 if failed else 0
+
+
 def setup_text(room, period):
     if room >= 0:
         return f"The setup sum at SS leaves {room:.0f} ps of the {period:.0f} ps period."
@@ -297,15 +332,20 @@ def existing_sections(path):
 def main():
     parser = argparse.ArgumentParser(description="write one grade's section of the route delay table")
     parser.add_argument("--tables", required=True, help="folder of delay_table_CORNER.tsv and delay_table_top_CORNER.tsv")
-    parser.add_argument("--out", required=True, help="RST file to write")
-    parser.add_argument("--run", required=True, help="run whose layouts are measured, such as R17")
+    parser.add_argument("--out", help="RST file to write")
+    parser.add_argument("--run", default="", help="run whose layouts are measured, such as R17")
     parser.add_argument("--grade", required=True, choices=sorted(GRADES), help="speed grade")
     parser.add_argument("--period-ns", required=True, type=float, help="user clock period of the grade")
+    parser.add_argument("--check", action="store_true", help="check the worked example against delay_check_CORNER.tsv")
     arguments = parser.parse_args()
-    if not arguments.run.strip():
-        fail("no run named: give make delay-table RUN=NAME")
 
     corners = {corner: merged(arguments.tables, corner) for corner in CORNERS}
+    if arguments.check:
+        return check_example(corners, arguments.tables)
+    if not arguments.out:
+        fail("no document named: give --out FILE")
+    if not arguments.run.strip():
+        fail("no run named: give make delay-table RUN=NAME")
     _, text = grade_section(corners, arguments.grade, arguments.run.strip(), arguments.period_ns * 1000.0)
 
     sections = existing_sections(arguments.out)
@@ -438,7 +478,9 @@ of hold uncertainty and a derate of 5%.
 
 Each figure is the bound over every instance in the tile, so a sum bounds
 every route of that shape, and the sum of one route's own instances can
-only be smaller.
+only be smaller. ``make delay-check`` times the worked example's route in
+flat timing of the array with that route's own break points enabled, and
+fails where the table's sums do not bound it.
 """
 
 

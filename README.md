@@ -133,6 +133,7 @@ level off.
 | `make clock-levels` | Sinks, levels, cells by level and insertion of each clock tree of both finished levels |
 | `make path-stages` | The worst path of each timing class with its delay by stage (clock, crossbar, LUT, F7/F8, carry, wire and the rest) |
 | `make delay-table` | The grade's launch, route, logic, capture and clock delays at SS and FF from the routed tile and top, written into that grade's section of the route delay table document |
+| `make delay-check` | The route delay table's worked example timed flat on the same layouts, failing where the table's sums do not bound it |
 | `make port-timing` | The block's clock insertion, setup and hold, clock-to-output and through paths at SS and FF from its timing models, written into the port timing document |
 | `make idle-power` | Power of the whole array over the idle and the virus windows, on the routed netlists, against the 15% limit |
 | `tb/run.sh` | The testbench's runs in Verilator |
