@@ -588,11 +588,12 @@ gives, with the figures of its section 3 for the 1.05 GHz part and of its
 section 4 for the 1.15 GHz grade. Configuration bits are static in user
 mode. The memory slice's bits are timed on ``user_clk``.
 
-The handed-over data leaves the following routes untimed, as known misses.
+The handed-over data cannot time the following, which are known misses.
 
-1. A route whose sum exceeds the period. Each row bounds every instance
-   of its stage, and the figures of single instances are not handed over,
-   so such a route is refused even where its own instances would meet.
+1. A route whose sum of bounds exceeds the period. Each row bounds every
+   instance of its stage, and the figures of single instances are not
+   handed over, so such a route is refused even where its own instances
+   would meet.
    A route of two hops from a flop into a LUT of the neighbouring tile is
    one, at SS in both grades (Route delay table, sections 3.4 and 4.4).
 2. The share of any route that comes from the top's own drivers and
