@@ -20,6 +20,7 @@ module efpga_cfg_ctrl
   output logic [31:0]                         control_value,
   output logic [31:0]                         status_value,
   output logic [31:0]                         readback_word,
+  output logic                                stall,
 
   // Mode handshake
   output logic                                user_request,
@@ -44,14 +45,31 @@ module efpga_cfg_ctrl
 
   logic acknowledge;
   logic configuration_mode;
+  logic user_mode;
+  logic user_mode_next;
+  logic user_entry;
+  logic aligned;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      user_request        <= 1'b0;
+      user_mode           <= 1'b0;
       tile_enable_request <= '0;
     end else if (control_write) begin
-      user_request        <= write_data[0];
+      user_mode           <= write_data[0];
       tile_enable_request <= write_data[15:8];
+    end
+  end
+
+  assign user_mode_next = control_write ? write_data[0] : user_mode;
+  assign user_entry     = control_write & write_data[0];
+
+  // The request rises only once the chains stand as loaded, so the tiles
+  // never start on a configuration that a readback left rotated.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      user_request <= 1'b0;
+    end else begin
+      user_request <= user_mode_next & aligned;
     end
   end
 
@@ -61,7 +79,7 @@ module efpga_cfg_ctrl
     .data_out (acknowledge)
   );
 
-  assign configuration_mode = ~user_request & ~acknowledge;
+  assign configuration_mode = ~user_mode & ~acknowledge;
 
   // --------------------------------------------------------------------------
   // Transfer qualification
@@ -123,14 +141,17 @@ module efpga_cfg_ctrl
 
   logic shift_pending;
   logic recirculate;
+  logic start_waiting;
+  logic user_waiting;
+  logic realign_request;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       shift_pending <= 1'b0;
       recirculate   <= 1'b0;
     end else begin
-      shift_pending <= load_request | start_accepted | readback_advance;
-      recirculate   <= start_accepted | readback_advance;
+      shift_pending <= load_request | start_accepted | readback_advance | realign_request;
+      recirculate   <= start_accepted | readback_advance | realign_request;
     end
   end
 
@@ -141,6 +162,50 @@ module efpga_cfg_ctrl
   for (genvar tile = 0; tile < N_TILES; tile++) begin : gen_frame
     assign frame_in[tile] = recirculate ? frame_out[tile] : staging[tile];
   end
+
+  // --------------------------------------------------------------------------
+  // Chain rotation
+  // --------------------------------------------------------------------------
+
+  // Recirculating shifts since the last load shift, modulo CHAIN_DEPTH. The
+  // count has no reset, so that it survives a configuration reset in
+  // mid-readback. Values beyond the last frame from power-up wrap through
+  // the register's range and reach 0 like any other.
+  logic [FRAME_INDEX_BITS-1:0] rotation;
+  logic [FRAME_INDEX_BITS-1:0] rotation_next;
+  logic [FRAME_INDEX_BITS-1:0] rotation_step;
+
+  assign rotation_step = (rotation == LAST_FRAME) ? '0 : rotation + 1'b1;
+
+  always_comb begin
+    rotation_next = rotation;
+    if (shift_enable & ~recirculate) begin
+      rotation_next = '0;
+    end else if (shift_enable) begin
+      rotation_next = rotation_step;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    rotation <= rotation_next;
+  end
+
+  assign aligned = rotation_next == '0;
+
+  // Restoring shifts, one per cycle until the chains stand as loaded. A
+  // START waits through them with the port stalled, and its own shift
+  // follows the last. A user-mode request waits with MODE_BUSY high.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= (start_accepted | start_waiting) & ~aligned;
+    end
+  end
+
+  assign user_waiting    = user_mode_next & ~acknowledge & ~aligned;
+  assign realign_request = start_waiting | user_waiting;
+  assign stall           = start_waiting;
 
   // --------------------------------------------------------------------------
   // Readback
@@ -163,7 +228,7 @@ module efpga_cfg_ctrl
       readback_active <= 1'b0;
     end else if (start_accepted) begin
       readback_active <= 1'b1;
-    end else if (frame_accepted | readback_finish) begin
+    end else if (frame_accepted | readback_finish | user_entry) begin
       readback_active <= 1'b0;
     end
   end
@@ -224,8 +289,8 @@ module efpga_cfg_ctrl
     end
   end
 
-  assign control_value = {16'h0000, tile_enable_request, 7'h00, user_request};
-  assign mode_busy     = user_request ^ acknowledge;
+  assign control_value = {16'h0000, tile_enable_request, 7'h00, user_mode};
+  assign mode_busy     = user_mode ^ acknowledge;
   assign status_value  = {frame_count, 12'h000, error, readback_active, mode_busy, acknowledge};
 
 endmodule
