@@ -58,7 +58,10 @@
       "+test=modes",
       "+test=regport",
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=readback_reset",
+      "+test=readback_user",
+      "+test=readback_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,9 @@ OP_FIGURE = 0x0C
 OP_NOTE = 0x0D
 OP_USER_CHECK = 0x0E
 OP_WATCHDOG = 0x0F
+OP_USER_HOLD = 0x10
+OP_STREAM = 0x11
+OP_ACK_STALLS = 0x12
 
 FIGURE_VIRUS_START = 1
 FIGURE_VIRUS_END = 2
@@ -45,6 +48,9 @@ FIGURE_IDLE_END = 4
 FIGURE_STALLS = 5
 
 FULL = (1 << 128) - 1
+
+# Polls and waits where a correct controller may take longer than this one
+POLL_LIMIT = 2000
 
 
 # ==========================================================================
@@ -129,7 +135,7 @@ class Script:
     def load_array(self, array, pause=True):
         self.load(array.stream(), pause)
 
-    def readback(self, frames=CHAIN_DEPTH, pause=True):
+    def readback(self, frames=CHAIN_DEPTH, pause=True, stop_on_error=False):
         self.write(model.ADDRESS_READBACK_START, 0)
         expected = []
         for _ in range(frames * N_TILES):
@@ -138,10 +144,10 @@ class Script:
             expected.append(value)
         base = len(self.words)
         self.words.extend(expected)
-        self.emit(OP_READBACK, len(expected), base, 0, int(pause))
+        self.emit(OP_READBACK, len(expected), base, int(stop_on_error), int(pause))
         return expected
 
-    def readback_words(self, count):
+    def readback_words(self, count, pause=False, stop_on_error=False):
         expected = []
         for _ in range(count):
             value, mask = self.controller.edge((0, model.ADDRESS_READBACK_DATA, 0))
@@ -149,7 +155,7 @@ class Script:
             expected.append(value)
         base = len(self.words)
         self.words.extend(expected)
-        self.emit(OP_READBACK, len(expected), base)
+        self.emit(OP_READBACK, len(expected), base, int(stop_on_error), int(pause))
         return expected
 
     def figure(self, code):
@@ -204,6 +210,47 @@ class Script:
             self.session = {"after": self.controller.tile_bits(), "flops": None}
         self.emit(OP_START, 0, control, base, count)
         return self.session
+
+    def allow_ack_stalls(self):
+        self.emit(OP_ACK_STALLS)
+
+    def as_loaded(self, array):
+        """The chains as loaded, with no shift pending: a readback left before its end."""
+        self.controller.pending = None
+        self.controller.load_tile_bits(array.all_tile_bits())
+
+    def user_session(self, tile_enable, inputs, lead=6):
+        """User mode entered by the software rule, with the stream aligned by the user reset.
+
+        user_rst_n is held low from before the CONTROL write until the stream
+        releases it after its first lead entries, so the expected outputs do
+        not depend on the number of cycles that the entry takes.
+        """
+        resets = [0] * lead + [1] * (len(inputs) - lead)
+        tile_bits = self.controller.tile_bits()
+        expected, mask, after, _ = run_user_session(tile_bits, tile_enable, inputs, resets)
+        control = 1 | (tile_enable << 8)
+
+        # entry under a held user reset, user_out at 0 until the stream
+        self.emit(OP_USER_HOLD)
+        self.write(model.ADDRESS_CONTROL, control)
+        self.emit(OP_POLL, model.ADDRESS_STATUS, POLL_LIMIT, 0x1, 0x3)
+        self.settle()
+
+        # stream from the first edge after the poll
+        base = len(self.vectors)
+        for entry in range(len(inputs)):
+            self.vectors.append((resets[entry], inputs[entry], expected[entry], mask[entry]))
+        self.emit(OP_STREAM, 0, control, base, len(inputs))
+        self.emit(OP_WAIT, len(inputs) - 1)
+
+        # exit, then user_out at 0 in configuration mode
+        self.write(model.ADDRESS_CONTROL, tile_enable << 8)
+        self.emit(OP_POLL, model.ADDRESS_STATUS, POLL_LIMIT, 0x0, 0x3)
+        self.settle()
+        self.zero_check()
+        self.controller.load_tile_bits(after)
+        return expected, mask
 
     def wait(self, entry):
         assert entry >= 8
@@ -1611,6 +1658,96 @@ def case_idle():
 
 
 # ==========================================================================
+# Runs: readbacks left before their end
+# ==========================================================================
+
+# Every case here expects the loaded bitstream from frame 0 and the loaded
+# configuration in user mode, however the readback was left.
+
+def inverter_array():
+    """user_out[16] = NOT user_in[0] through tile 0 cluster 0, every other output at 0."""
+    builder = new_builder(0, fill=False)
+    config = builder.cluster(0, 0)
+    config.xbar[lut_input(0, 0, 1)] = track_source(SOUTH, 0)
+    for pin in range(2, 7):
+        config.xbar[lut_input(0, 0, pin)] = track_source(NORTH, 2)
+    config.slices[0].lut[0] = lut_table(lambda values: values[0] ^ 1)
+    config.slices[0].out_select[0] = 0
+    config.sbox[SOUTH][16] = sbox_output_values(16, comb_output(0, 0))[0]
+    return finish_array(builder)
+
+
+def readback_opening(script, name, array):
+    script.allow_ack_stalls()
+    script.power_up()
+    script.note("%s: full load at one FRAME_DATA word per cycle" % name)
+    script.load_array(array)
+    script.idle(1)
+    script.read(model.ADDRESS_STATUS, CHAIN_DEPTH << 16)
+    return array.stream()
+
+
+def case_readback_reset():
+    script = Script("readback_reset", watchdog_us=80)
+    rng = random.Random(901)
+    array = finish_array(new_builder(902))
+    loaded = readback_opening(script, "readback_reset", array)
+
+    script.note("readback_reset: frames 0 to 2 read, then an 8-cycle configuration reset from the next edge")
+    script.write(model.ADDRESS_READBACK_START, 0)
+    assert script.readback_words(3 * N_TILES) == loaded[:3 * N_TILES]
+    script.as_loaded(array)
+    script.cfg_reset(8)
+    script.read(model.ADDRESS_STATUS, 0)
+
+    script.note("readback_reset: full readback after the reset, the loaded bitstream from frame 0")
+    assert script.readback(stop_on_error=True) == loaded
+    script.read(model.ADDRESS_STATUS, 0)
+
+    script.note("readback_reset: user mode on the configuration as loaded")
+    script.user_session(0xFF, random_inputs(rng, 200))
+    script.finish()
+
+
+def case_readback_user():
+    script = Script("readback_user", watchdog_us=80)
+    rng = random.Random(911)
+    array = inverter_array()
+    loaded = readback_opening(script, "readback_user", array)
+
+    script.note("readback_user: frame 0 read, then CONTROL 0x0101 with the next shift pending")
+    script.write(model.ADDRESS_READBACK_START, 0)
+    assert script.readback_words(N_TILES) == loaded[:N_TILES]
+    script.as_loaded(array)
+    expected, mask = script.user_session(0x01, random_inputs(rng, 200))
+    assert all(entry & (1 << 16) for entry in mask)
+    assert any(value >> 16 & 1 for value in expected) and not all(value >> 16 & 1 for value in expected[8:])
+
+    script.note("readback_user: full readback after user mode, the loaded bitstream from frame 0")
+    assert script.readback() == loaded
+    script.finish()
+
+
+def case_readback_restart():
+    script = Script("readback_restart", watchdog_us=80)
+    rng = random.Random(921)
+    array = finish_array(new_builder(922))
+    loaded = readback_opening(script, "readback_restart", array)
+
+    script.note("readback_restart: frames 0 to 4 read, then READBACK_START again with the next shift pending")
+    script.write(model.ADDRESS_READBACK_START, 0)
+    assert script.readback_words(5 * N_TILES) == loaded[:5 * N_TILES]
+    script.as_loaded(array)
+    script.write(model.ADDRESS_READBACK_START, 0)
+    assert script.readback_words(STREAM_WORDS, pause=True, stop_on_error=True) == loaded
+    script.read(model.ADDRESS_STATUS, CHAIN_DEPTH << 16)
+
+    script.note("readback_restart: user mode on the configuration as loaded")
+    script.user_session(0xFF, random_inputs(rng, 200))
+    script.finish()
+
+
+# ==========================================================================
 # Model self-check
 # ==========================================================================
 
@@ -1674,6 +1811,9 @@ CASE_BUILDERS = {
     "regport": case_regport,
     "workload": case_workload,
     "idle": case_idle,
+    "readback_reset": case_readback_reset,
+    "readback_user": case_readback_user,
+    "readback_restart": case_readback_restart,
 }
 
 
