@@ -19,35 +19,55 @@ The testbench was written from the specification, not from the RTL.
 
 The runs are listed in the following table.
 
-==============  ==================================================================
-Run             Content
-==============  ==================================================================
-``logic``       Random fabric, F7 and F8 functions, routes across tile edges in
-                both rows, I/O registers, and a sweep of 22 bitstreams that take
-                every switch-box wire through its select values into a checked
-                output
-``carry``       8-bit adds across two slices, a cluster and a tile boundary, with
-                the carry-in select both ways
-``memory``      RAM64 written and read in the next cycle, SRL32, start-up with
-                enable flops at 1, every memory slice at all 64 addresses, and
-                disabled clusters and tiles that must not change, each followed
-                by a readback
-``readback``    Back-to-back readback of every frame, twice, then user mode on
-                the kept configuration, and reads during a load
-``resets``      Each reset alone, in mid-traffic, at its minimum length, both
-                together, in each cycle of the mode handshake, from a random
-                start state, and an access in the first cycle after each
-``modes``       Configure, run, leave, reconfigure and enter with no second
-                reset; a counter split across tiles 0 and 4 started and stopped
-                at changing phases; ``user_out`` at 0 through a full load
-``regport``     ID, PARAMS, unmapped and read-only accesses, ERROR set and
-                cleared, ``reg_ack`` low in reset
-``workload``    A full bitstream at one word a cycle (``FIGURE cfg_stall_cycles``)
-                and the power virus between ``FIGURE virus_start_ns`` and
-                ``FIGURE virus_end_ns``, compared in every cycle
-``idle``        User mode with every tile enable off, between
-                ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
-==============  ==================================================================
+====================  ==================================================================
+Run                   Content
+====================  ==================================================================
+``logic``             Random fabric, F7 and F8 functions, routes across tile edges in
+                      both rows, I/O registers, and a sweep of 22 bitstreams that take
+                      every switch-box wire through its select values into a checked
+                      output
+``carry``             8-bit adds across two slices, a cluster and a tile boundary, with
+                      the carry-in select both ways
+``memory``            RAM64 written and read in the next cycle, SRL32, start-up with
+                      enable flops at 1, every memory slice at all 64 addresses, and
+                      disabled clusters and tiles that must not change, each followed
+                      by a readback
+``readback``          Back-to-back readback of every frame, twice, then user mode on
+                      the kept configuration, and reads during a load
+``resets``            Each reset alone, in mid-traffic, at its minimum length, both
+                      together, in each cycle of the mode handshake, from a random
+                      start state, and an access in the first cycle after each
+``modes``             Configure, run, leave, reconfigure and enter with no second
+                      reset; a counter split across tiles 0 and 4 started and stopped
+                      at changing phases; ``user_out`` at 0 through a full load
+``regport``           ID, PARAMS, unmapped and read-only accesses, ERROR set and
+                      cleared, ``reg_ack`` low in reset
+``workload``          A full bitstream at one word a cycle (``FIGURE cfg_stall_cycles``)
+                      and the power virus between ``FIGURE virus_start_ns`` and
+                      ``FIGURE virus_end_ns``, compared in every cycle
+``idle``              User mode with every tile enable off, between
+                      ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
+``readback_reset``    A configuration reset of 8 cycles on the edge after frame 2's
+                      last read, then a full readback and user mode
+``readback_user``     ``CONTROL`` = 0x0101 on the edge after frame 0's last read, with
+                      ``user_out[16]`` = NOT ``user_in[0]`` through tile 0 compared in
+                      every cycle, then a full readback
+``readback_restart``  ``READBACK_START`` again after frames 0 to 4, then a full
+                      readback and user mode
+====================  ==================================================================
+
+The last three runs leave a readback before its end. Each expects a full
+readback to return the loaded bitstream from frame 0, and user mode to run
+the configuration as loaded. They enter user mode as software does: with
+``user_rst_n`` held low, they write ``CONTROL`` and poll ``STATUS`` until
+``MODE_BUSY`` reads 0 and ``USER_ACTIVE`` 1, and the vectors then release
+the reset, so the expected outputs do not depend on the entry's latency.
+They accept ``reg_ack`` low outside the configuration reset. A readback with
+a wrong word ends these runs before user mode, because a wrong
+configuration can close a loop in the fabric.
+
+Every transfer waits for ``reg_ack`` and fails the run after 4,096 cycles
+without it.
 
 The testbench ties ``scan_en`` and ``test_mode`` low in its instance. With
 them free, the simulator evaluated the switch-box loops at every event and
@@ -64,11 +84,11 @@ given in the following table. Release 1.2 (R25) gave the 1.05 GHz figures.
 =====================================  ==============  ==============  ==============  ==============
 Check                                  Tile 1.05 GHz   Top 1.05 GHz    Tile 1.15 GHz   Top 1.15 GHz
 =====================================  ==============  ==============  ==============  ==============
-Lock, design and bench                 pass            pass            pass         pass
-Mutants, all modules (bar 85%)         100%            96.7%           100%         96.7%
-Mutants, control logic (bar 70%)       100%            100%            100%        100%
-Coverage (90% lines and branches)      100%, 100%      100%, 100%      100%, 100%        100%, 100%
-Gate-level simulation                  18 of 18        18 of 18        18 of 18         18 of 18
+Lock, design and bench                 pass            pass            pass            pass
+Mutants, all modules (bar 85%)         100%            96.7%           100%            96.7%
+Mutants, control logic (bar 70%)       100%            100%            100%            100%
+Coverage (90% lines and branches)      100%, 100%      100%, 100%      100%, 100%      100%, 100%
+Gate-level simulation                  18 of 18        18 of 18        18 of 18        18 of 18
 =====================================  ==============  ==============  ==============  ==============
 
 Until R21 the nine runs of the top's synthesised netlist stopped at time 0
@@ -78,6 +98,16 @@ power-up.
 
 The configuration load has no stall cycle. Without netlist models the nine
 runs take about 27 s together in Verilator.
+
+The runs ``readback_reset``, ``readback_user`` and ``readback_restart``
+fail on the RTL of this release, in Verilator and in four states alike.
+The controller leaves every chain rotated by the recirculating shifts made
+so far, so a full readback after the reset returns frame ``f+3`` for frame
+``f`` and one after the restart frame ``f+6``, each run with 1,400 of 1,400
+words wrong. In ``readback_user`` the tiles run the configuration two
+frames on, so ``user_out`` differs from the model from the first cycle
+after the user reset, and the readback after user mode has 906 of 1,400
+words wrong. Each run ends in about 2 s.
 
 3 Project checks
 ================
@@ -177,6 +207,11 @@ command's runs.
   registers passes every case. The review of the port registers' stored
   form proved the old and new ``efpga_iob`` equal at their ports from the
   first edge on, outside the project.
+* The three runs that leave a readback early each leave it once, on the
+  edge of a pending recirculating shift (after frames 0, 2 and 4). A
+  readback left inside a frame, or in its last frames, is not run. They do
+  not check that ``reg_ack`` stays high outside the reset, which the other
+  runs do, nor ``READBACK_ACTIVE`` after user mode has ended a readback.
 * The configuration chains store the bits of odd frames inverted, and
   readback passes only through that stored form. A wrong mask on a bit
   that no case uses in user mode would therefore pass every run. The
