@@ -33,11 +33,6 @@ module efpga_tb;
   localparam logic [7:0] OP_NOTE       = 8'h0D;
   localparam logic [7:0] OP_USER_CHECK = 8'h0E;
   localparam logic [7:0] OP_WATCHDOG   = 8'h0F;
-  localparam logic [7:0] OP_USER_HOLD  = 8'h10;
-  localparam logic [7:0] OP_STREAM     = 8'h11;
-  localparam logic [7:0] OP_ACK_STALLS = 8'h12;
-
-  localparam int TRANSFER_WAIT_LIMIT = 4096;
 
   localparam logic [15:0] ADDRESS_CONTROL       = 16'h0002;
   localparam logic [15:0] ADDRESS_FRAME_DATA    = 16'h0010;
@@ -169,7 +164,6 @@ module efpga_tb;
   int      stop_edges;
   int      user_reset_request;
   int      user_reset_left;
-  bit      user_reset_held;
   logic    stream_reset_n;
 
   initial begin
@@ -211,7 +205,6 @@ module efpga_tb;
           entry = vector_memory[stream_base];
           drive_in = entry[383:256];
           drive_reset_n = entry[384];
-          user_reset_held = 1'b0;
           compare = 1'b1;
         end else if (index < stream_count) begin
           entry = vector_memory[stream_base + index];
@@ -236,9 +229,7 @@ module efpga_tb;
 
       #(user_period / 4.0);
       user_in = drive_in;
-      if (user_reset_held) begin
-        user_rst_n = 1'b0;
-      end else if (user_reset_left > 0) begin
+      if (user_reset_left > 0) begin
         user_rst_n = 1'b0;
         user_reset_left--;
       end else begin
@@ -271,7 +262,6 @@ module efpga_tb;
   bit reset_asserted;
   bit reset_first;
   bit ack_known;
-  bit ack_stalls;
 
   // every cycle: reg_ack after reset, reg_rdata outside reads
   always @(negedge cfg_clk) begin
@@ -280,7 +270,7 @@ module efpga_tb;
         if (reg_ack !== 1'b0) begin
           fail("reg_ack high during the configuration reset");
         end
-      end else if (reg_ack !== 1'b1 && !ack_stalls) begin
+      end else if (reg_ack !== 1'b1) begin
         fail("reg_ack low outside the configuration reset");
       end
       ack_checked++;
@@ -311,9 +301,9 @@ module efpga_tb;
       end
       waited++;
       stall_cycles++;
-      if (waited > TRANSFER_WAIT_LIMIT) begin
-        fail($sformatf("transfer to %04h not acknowledged in %0d cycles", address, TRANSFER_WAIT_LIMIT));
-        finish_run();
+      if (waited > 64) begin
+        fail("transfer not acknowledged");
+        break;
       end
       next_cycle();
     end
@@ -394,7 +384,6 @@ module efpga_tb;
     realtime      done;
     int           pointer;
     int           count;
-    int           wrong;
     bit           matched;
 
     reg_req = 1'b0;
@@ -564,45 +553,15 @@ module efpga_tb;
 
         OP_READBACK: begin
           user_clock_paused = mask[0];
-          wrong = 0;
           for (int index = 0; index < int'(argument); index++) begin
             transfer(1'b0, ADDRESS_READBACK_DATA, 32'h0, value, done);
             if (value !== word_memory[int'(data) + index]) begin
-              wrong++;
               fail($sformatf("readback word %0d (frame %0d tile %0d) gave %h expected %h",
                              index, index / 8, index % 8, value, word_memory[int'(data) + index]));
             end
           end
           words_checked += int'(argument);
           user_clock_paused = 1'b0;
-          if (wrong != 0) begin
-            $display("MISMATCH %0.3f ns: %0d of %0d readback words wrong", $realtime, wrong, argument);
-          end
-
-          // A wrong configuration can close a fabric loop, so the run ends
-          // here rather than enter user mode on it.
-          if (wrong != 0 && expected[0]) begin
-            finish_run();
-          end
-        end
-
-        OP_USER_HOLD: begin
-          user_reset_held = 1'b1;
-        end
-
-        OP_STREAM: begin
-          stream_base = int'(expected);
-          stream_count = int'(mask);
-          stream_time = $realtime;
-          stream_edges = 0;
-          stream_entry = -1;
-          stream_armed = 1'b1;
-          user_phase = PHASE_FREE;
-          tiles_started |= data[15:8];
-        end
-
-        OP_ACK_STALLS: begin
-          ack_stalls = 1'b1;
         end
 
         OP_FIGURE: begin

@@ -53,8 +53,8 @@ for name in "${cases[@]}"; do
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1 || true)
   [ -n "$verdict" ] || verdict=$(grep -E '%Error' "$build/$name.log" | head -1 || true)
-  printf '%-16s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+  printf '%-10s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   [ "$verdict" = "BENCH PASS" ] || status=1
 done
-printf '%-16s %6.2f s\n' "total" "$total"
+printf '%-10s %6.2f s\n' "total" "$total"
 exit $status
