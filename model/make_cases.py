@@ -37,9 +37,6 @@ OP_FIGURE = 0x0C
 OP_NOTE = 0x0D
 OP_USER_CHECK = 0x0E
 OP_WATCHDOG = 0x0F
-OP_USER_HOLD = 0x10
-OP_STREAM = 0x11
-OP_ACK_STALLS = 0x12
 
 FIGURE_VIRUS_START = 1
 FIGURE_VIRUS_END = 2
@@ -49,7 +46,7 @@ FIGURE_STALLS = 5
 
 FULL = (1 << 128) - 1
 
-# Polls and waits where a correct controller may take longer than this one
+# Status polls that a controller returning its chains may keep busy
 POLL_LIMIT = 2000
 
 
@@ -135,7 +132,7 @@ class Script:
     def load_array(self, array, pause=True):
         self.load(array.stream(), pause)
 
-    def readback(self, frames=CHAIN_DEPTH, pause=True, stop_on_error=False):
+    def readback(self, frames=CHAIN_DEPTH, pause=True):
         self.write(model.ADDRESS_READBACK_START, 0)
         expected = []
         for _ in range(frames * N_TILES):
@@ -144,10 +141,10 @@ class Script:
             expected.append(value)
         base = len(self.words)
         self.words.extend(expected)
-        self.emit(OP_READBACK, len(expected), base, int(stop_on_error), int(pause))
+        self.emit(OP_READBACK, len(expected), base, 0, int(pause))
         return expected
 
-    def readback_words(self, count, pause=False, stop_on_error=False):
+    def readback_words(self, count, pause=False):
         expected = []
         for _ in range(count):
             value, mask = self.controller.edge((0, model.ADDRESS_READBACK_DATA, 0))
@@ -155,7 +152,7 @@ class Script:
             expected.append(value)
         base = len(self.words)
         self.words.extend(expected)
-        self.emit(OP_READBACK, len(expected), base, int(stop_on_error), int(pause))
+        self.emit(OP_READBACK, len(expected), base, 0, int(pause))
         return expected
 
     def figure(self, code):
@@ -211,43 +208,47 @@ class Script:
         self.emit(OP_START, 0, control, base, count)
         return self.session
 
-    def allow_ack_stalls(self):
-        self.emit(OP_ACK_STALLS)
+    def poll(self, expect, mask):
+        """STATUS polled until it matches, with the model settled to it."""
+        self.emit(OP_POLL, model.ADDRESS_STATUS, POLL_LIMIT, expect, mask)
+        self.settle()
+        assert (self.controller.status() ^ expect) & mask == 0, "model status %x" % self.controller.status()
 
     def as_loaded(self, array):
         """The chains as loaded, with no shift pending: a readback left before its end."""
         self.controller.pending = None
         self.controller.load_tile_bits(array.all_tile_bits())
 
-    def user_session(self, tile_enable, inputs, lead=6):
+    def user_session(self, tile_enable, inputs, lead=12, hold=8):
         """User mode entered by the software rule, with the stream aligned by the user reset.
 
-        user_rst_n is held low from before the CONTROL write until the stream
-        releases it after its first lead entries, so the expected outputs do
-        not depend on the number of cycles that the entry takes.
+        user_rst_n is held low from before the CONTROL write until the poll
+        sees USER_ACTIVE, then for hold more cycles. The stream is armed by
+        a second write of the same CONTROL value, and its first lead entries
+        keep the reset low, so the expected outputs do not depend on how
+        many cycles the entry takes.
         """
+        assert 5 <= hold <= lead
         resets = [0] * lead + [1] * (len(inputs) - lead)
         tile_bits = self.controller.tile_bits()
         expected, mask, after, _ = run_user_session(tile_bits, tile_enable, inputs, resets)
         control = 1 | (tile_enable << 8)
 
         # entry under a held user reset, user_out at 0 until the stream
-        self.emit(OP_USER_HOLD)
+        self.user_reset(0xFFFFFF)
         self.write(model.ADDRESS_CONTROL, control)
-        self.emit(OP_POLL, model.ADDRESS_STATUS, POLL_LIMIT, 0x1, 0x3)
-        self.settle()
-
-        # stream from the first edge after the poll
+        self.poll(0x1, 0x3)
+        self.user_reset(hold)
         base = len(self.vectors)
         for entry in range(len(inputs)):
             self.vectors.append((resets[entry], inputs[entry], expected[entry], mask[entry]))
-        self.emit(OP_STREAM, 0, control, base, len(inputs))
+        self.controller.edge((1, model.ADDRESS_CONTROL, control))
+        self.emit(OP_START, 0, control, base, len(inputs))
         self.emit(OP_WAIT, len(inputs) - 1)
 
         # exit, then user_out at 0 in configuration mode
         self.write(model.ADDRESS_CONTROL, tile_enable << 8)
-        self.emit(OP_POLL, model.ADDRESS_STATUS, POLL_LIMIT, 0x0, 0x3)
-        self.settle()
+        self.poll(0x0, 0x3)
         self.zero_check()
         self.controller.load_tile_bits(after)
         return expected, mask
@@ -1678,7 +1679,6 @@ def inverter_array():
 
 
 def readback_opening(script, name, array):
-    script.allow_ack_stalls()
     script.power_up()
     script.note("%s: full load at one FRAME_DATA word per cycle" % name)
     script.load_array(array)
@@ -1698,10 +1698,12 @@ def case_readback_reset():
     assert script.readback_words(3 * N_TILES) == loaded[:3 * N_TILES]
     script.as_loaded(array)
     script.cfg_reset(8)
-    script.read(model.ADDRESS_STATUS, 0)
+    script.poll(0, 0xFFFFFFFF)
 
     script.note("readback_reset: full readback after the reset, the loaded bitstream from frame 0")
-    assert script.readback(stop_on_error=True) == loaded
+    script.write(model.ADDRESS_READBACK_START, 0)
+    script.poll(0x4, 0x6)
+    assert script.readback_words(STREAM_WORDS, pause=True) == loaded
     script.read(model.ADDRESS_STATUS, 0)
 
     script.note("readback_reset: user mode on the configuration as loaded")
@@ -1721,10 +1723,12 @@ def case_readback_user():
     script.as_loaded(array)
     expected, mask = script.user_session(0x01, random_inputs(rng, 200))
     assert all(entry & (1 << 16) for entry in mask)
-    assert any(value >> 16 & 1 for value in expected) and not all(value >> 16 & 1 for value in expected[8:])
+    assert any(value >> 16 & 1 for value in expected) and not all(value >> 16 & 1 for value in expected[12:])
 
     script.note("readback_user: full readback after user mode, the loaded bitstream from frame 0")
-    assert script.readback() == loaded
+    script.write(model.ADDRESS_READBACK_START, 0)
+    script.poll(0x4, 0x6)
+    assert script.readback_words(STREAM_WORDS, pause=True) == loaded
     script.finish()
 
 
@@ -1739,7 +1743,8 @@ def case_readback_restart():
     assert script.readback_words(5 * N_TILES) == loaded[:5 * N_TILES]
     script.as_loaded(array)
     script.write(model.ADDRESS_READBACK_START, 0)
-    assert script.readback_words(STREAM_WORDS, pause=True, stop_on_error=True) == loaded
+    script.poll(0x4, 0x6)
+    assert script.readback_words(STREAM_WORDS, pause=True) == loaded
     script.read(model.ADDRESS_STATUS, CHAIN_DEPTH << 16)
 
     script.note("readback_restart: user mode on the configuration as loaded")
