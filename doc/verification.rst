@@ -58,16 +58,14 @@ Run                   Content
 
 The last three runs leave a readback before its end. Each expects a full
 readback to return the loaded bitstream from frame 0, and user mode to run
-the configuration as loaded. They enter user mode as software does: with
-``user_rst_n`` held low, they write ``CONTROL`` and poll ``STATUS`` until
-``MODE_BUSY`` reads 0 and ``USER_ACTIVE`` 1, and the vectors then release
-the reset, so the expected outputs do not depend on the entry's latency.
-They accept ``reg_ack`` low outside the configuration reset. A readback with
-a wrong word ends these runs before user mode, because a wrong
-configuration can close a loop in the fabric.
-
-Every transfer waits for ``reg_ack`` and fails the run after 4,096 cycles
-without it.
+the configuration as loaded. They wait as software does, by polling
+``STATUS`` (at most 2,000 reads): after the configuration reset until it
+reads 0, after each ``READBACK_START`` until ``READBACK_ACTIVE`` reads 1
+and ``MODE_BUSY`` 0, and after each change of ``CONTROL.USER`` until
+``MODE_BUSY`` reads 0. They enter user mode with ``user_rst_n`` held low.
+Once ``USER_ACTIVE`` reads 1, a second write of the same ``CONTROL`` value
+starts the vectors, whose first 12 entries keep the reset low, so the
+expected outputs do not depend on how many cycles the entry takes.
 
 The testbench ties ``scan_en`` and ``test_mode`` low in its instance. With
 them free, the simulator evaluated the switch-box loops at every event and
@@ -103,11 +101,15 @@ The runs ``readback_reset``, ``readback_user`` and ``readback_restart``
 fail on the RTL of this release, in Verilator and in four states alike.
 The controller leaves every chain rotated by the recirculating shifts made
 so far, so a full readback after the reset returns frame ``f+3`` for frame
-``f`` and one after the restart frame ``f+6``, each run with 1,400 of 1,400
-words wrong. In ``readback_user`` the tiles run the configuration two
-frames on, so ``user_out`` differs from the model from the first cycle
-after the user reset, and the readback after user mode has 906 of 1,400
-words wrong. Each run ends in about 2 s.
+``f`` and one after the restart frame ``f+6``, with every word wrong. In
+``readback_user`` the tiles run the configuration two frames on, so
+``user_out`` differs from the model from the first cycle after the user
+reset, and the readback after user mode has 906 of 1,400 words wrong. The
+rotated fabrics of the other two runs close loops that do not settle, so
+after the readback's mismatches the simulator stops in user mode
+(Verilator does not converge, and Poppy reports processes that wake each
+other without end) or the run ends with ``BENCH FAIL``. Each run ends
+within 15 s.
 
 3 Project checks
 ================
@@ -209,9 +211,8 @@ command's runs.
   first edge on, outside the project.
 * The three runs that leave a readback early each leave it once, on the
   edge of a pending recirculating shift (after frames 0, 2 and 4). A
-  readback left inside a frame, or in its last frames, is not run. They do
-  not check that ``reg_ack`` stays high outside the reset, which the other
-  runs do, nor ``READBACK_ACTIVE`` after user mode has ended a readback.
+  readback left inside a frame, or in its last frames, is not run, and
+  ``READBACK_ACTIVE`` after user mode has ended a readback is not checked.
 * The configuration chains store the bits of odd frames inverted, and
   readback passes only through that stored form. A wrong mask on a bit
   that no case uses in user mode would therefore pass every run. The
