@@ -20,7 +20,6 @@ module efpga_cfg_ctrl
   output logic [31:0]                         control_value,
   output logic [31:0]                         status_value,
   output logic [31:0]                         readback_word,
-  output logic                                stall,
 
   // Mode handshake
   output logic                                user_request,
@@ -49,6 +48,7 @@ module efpga_cfg_ctrl
   logic user_mode_next;
   logic user_entry;
   logic aligned;
+  logic start_waiting;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -79,7 +79,7 @@ module efpga_cfg_ctrl
     .data_out (acknowledge)
   );
 
-  assign configuration_mode = ~user_mode & ~acknowledge;
+  assign configuration_mode = ~user_mode & ~acknowledge & ~start_waiting;
 
   // --------------------------------------------------------------------------
   // Transfer qualification
@@ -141,7 +141,6 @@ module efpga_cfg_ctrl
 
   logic shift_pending;
   logic recirculate;
-  logic start_waiting;
   logic user_waiting;
   logic realign_request;
 
@@ -192,20 +191,19 @@ module efpga_cfg_ctrl
 
   assign aligned = rotation_next == '0;
 
-  // Restoring shifts, one per cycle until the chains stand as loaded. A
-  // START waits through them with the port stalled, and its own shift
-  // follows the last. A user-mode request waits with MODE_BUSY high.
+  // Returning shifts, one per cycle until the chains stand as loaded, with
+  // MODE_BUSY high. A START's own shift follows the last of them. A USER
+  // write cancels a waiting START, so that no shift follows the request.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       start_waiting <= 1'b0;
     end else begin
-      start_waiting <= (start_accepted | start_waiting) & ~aligned;
+      start_waiting <= (start_accepted | start_waiting) & ~aligned & ~user_mode_next;
     end
   end
 
   assign user_waiting    = user_mode_next & ~acknowledge & ~aligned;
-  assign realign_request = start_waiting | user_waiting;
-  assign stall           = start_waiting;
+  assign realign_request = (start_waiting & ~user_mode_next) | user_waiting;
 
   // --------------------------------------------------------------------------
   // Readback
@@ -248,7 +246,7 @@ module efpga_cfg_ctrl
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       readback_word_index <= '0;
-    end else if (start_accepted | load_request) begin
+    end else if (start_accepted | start_waiting | load_request) begin
       readback_word_index <= '0;
     end else if (readback_read & at_last_word) begin
       readback_word_index <= '0;
@@ -290,7 +288,7 @@ module efpga_cfg_ctrl
   end
 
   assign control_value = {16'h0000, tile_enable_request, 7'h00, user_mode};
-  assign mode_busy     = user_mode ^ acknowledge;
+  assign mode_busy     = (user_mode ^ acknowledge) | start_waiting;
   assign status_value  = {frame_count, 12'h000, error, readback_active, mode_busy, acknowledge};
 
 endmodule

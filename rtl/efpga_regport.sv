@@ -25,8 +25,7 @@ module efpga_regport
   // Register contents
   input  logic [31:0] control_value,
   input  logic [31:0] status_value,
-  input  logic [31:0] readback_word,
-  input  logic        stall
+  input  logic [31:0] readback_word
 );
 
   // --------------------------------------------------------------------------
@@ -60,7 +59,7 @@ module efpga_regport
 
   // The reset level also masks the acknowledge, so no transfer completes at
   // the edge that samples the reset and reg_ack is 0 from time zero.
-  assign reg_ack = acknowledge & ~stall & reset_n;
+  assign reg_ack = acknowledge & reset_n;
 
   // --------------------------------------------------------------------------
   // Decode

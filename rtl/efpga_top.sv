@@ -44,7 +44,6 @@ module efpga_top
   logic [31:0]                        control_value;
   logic [31:0]                        status_value;
   logic [31:0]                        readback_word;
-  logic                               stall;
   logic                               user_request;
   logic [N_TILES-1:0]                 tile_enable_request;
   logic                               live;
@@ -67,8 +66,7 @@ module efpga_top
     .readback_read  (readback_read),
     .control_value  (control_value),
     .status_value   (status_value),
-    .readback_word  (readback_word),
-    .stall          (stall)
+    .readback_word  (readback_word)
   );
 
   efpga_cfg_ctrl u_cfg_ctrl (
@@ -83,7 +81,6 @@ module efpga_top
     .control_value       (control_value),
     .status_value        (status_value),
     .readback_word       (readback_word),
-    .stall               (stall),
     .user_request        (user_request),
     .tile_enable_request (tile_enable_request),
     .live                (live),
