@@ -126,14 +126,25 @@ frame 1, and so on. The eighth read of frame ``CHAIN_DEPTH-1`` ends the
 readback and clears ``STATUS.READBACK_ACTIVE``. A complete readback leaves
 the configuration as it was, so user mode can follow at once. Reads may
 complete on every edge, starting in the cycle after the ``READBACK_START``
-write.
+write once ``STATUS.MODE_BUSY`` reads 0.
+
+A readback may be left before its end, by the configuration reset, by
+``CONTROL.USER`` = 1 or by another ``READBACK_START``. Its chains then
+stand ``k`` frames on, ``k`` being the frames whose shift has happened.
+The next ``READBACK_START`` first returns them, with ``STATUS.MODE_BUSY``
+high for ``CHAIN_DEPTH - k`` cycles, and its reads then return frame 0
+onwards. Entry to user mode likewise waits for them (section 3.6). After a
+complete readback or a load, ``k`` is 0 and nothing waits.
 
 3.6 Entering and leaving user mode
 ----------------------------------
 
 Writing ``CONTROL`` with ``USER`` = 1 requests user mode with the tiles
 named by ``TILE_ENABLE``. ``STATUS.MODE_BUSY`` is high until the request has
-taken effect, and ``STATUS.USER_ACTIVE`` then reads 1. All enabled tiles
+taken effect, and ``STATUS.USER_ACTIVE`` then reads 1. The write ends any
+active readback. After a readback left before its end, ``MODE_BUSY`` stays
+high ``CHAIN_DEPTH - k`` cycles longer while the chains return (section
+3.5), so the tiles always start on the configuration as loaded. All enabled tiles
 start on the same user clock edge, with every slice flop at its initial
 value. Writing ``USER`` = 0 stops all tiles on one edge. Configuration mode
 returns once ``STATUS.USER_ACTIVE`` reads 0.
@@ -145,7 +156,8 @@ complete a partial frame.
 
 Software must wait until ``STATUS.MODE_BUSY`` reads 0 after each change of
 ``CONTROL.USER`` before it changes ``CONTROL`` again or starts a load or a
-readback. A request withdrawn before its acknowledge has arrived can
+readback, and after each ``READBACK_START`` before its first
+``READBACK_DATA`` read. A request withdrawn before its acknowledge has arrived can
 otherwise raise the acknowledge after configuration mode has resumed.
 
 4 Collisions
@@ -160,16 +172,26 @@ Case                                                   Outcome
 ``FRAME_DATA`` write while a load shift is pending     The word is stored. The shift takes the earlier frame
 ``READBACK_DATA`` read while a shift is pending        The read returns tile 0's word of the frame that
                                                        the shift captures, and the next read tile 1's
-``READBACK_DATA`` read in the cycle after              The read returns frame 0 of tile 0
-``READBACK_START``
+``READBACK_DATA`` read in the cycle after              The read returns frame 0 of tile 0, unless the
+``READBACK_START``                                     chains are returning (next row)
+``READBACK_DATA`` read while a ``READBACK_START``      The read returns tile 0's ``cfg_frame_out``. The
+waits for the chains (``STATUS.MODE_BUSY``)            readback stays at tile 0 of frame 0
+``READBACK_START`` during an active readback           The readback starts again. The chains first
+                                                       return, with ``STATUS.MODE_BUSY`` high for
+                                                       ``CHAIN_DEPTH - k`` cycles, and the reads then
+                                                       return frame 0 onwards
 ``FRAME_DATA`` write during a readback                 The readback ends. Loading continues from the
                                                        current word index, and the chains stand where the
-                                                       readback left them
+                                                       readback left them until the load shifts replace
+                                                       their frames
 ``READBACK_START`` with a partial frame staged         The staged words are dropped and the word index
                                                        returns to tile 0
-``CONTROL.USER`` = 1 written while a shift is pending  The shift completes first. No shift follows
-``READBACK_DATA`` reads outside configuration mode     The word index advances. No shift happens, and an
-                                                       active readback neither advances nor ends
+``CONTROL.USER`` = 1 written during a readback         The readback ends. The request waits until the
+                                                       chains have returned
+``CONTROL.USER`` = 1 written while a shift is pending  The shift completes first. Only the shifts that
+                                                       return the chains follow
+``READBACK_DATA`` reads in user mode                   The word index advances and no shift happens. No
+                                                       readback is active, since entry to user mode ends it
 ``FRAME_DATA`` or ``READBACK_START`` in user mode or   No effect. ``STATUS.ERROR`` is set
 while ``STATUS.MODE_BUSY``
 =====================================================  =====================================================
@@ -182,7 +204,9 @@ specification, section 6. Seen at the ports:
 
 * While ``cfg_rst_n`` is sampled low, ``reg_ack`` is low and ``reg_rdata``
   is 0. After it, every register reads its reset value, user mode has ended
-  and the configuration is unchanged.
+  and the configuration is unchanged. The chains of a readback that the
+  reset ends are returned before the next readback or user mode (section
+  3.5).
 * From the first edge at which ``user_rst_n`` is sampled low, ``user_out``
   is 0. The register port and the mode are not affected.
 * If ``user_rst_n`` falls in user mode while ``cfg_rst_n`` is low, a memory

@@ -406,11 +406,36 @@ the frame that left each tile. A ``FRAME_DATA`` write ends an active
 readback. A ``READBACK_START`` outside configuration mode changes nothing
 and sets ``STATUS.ERROR``.
 
+The controller counts the recirculating shifts made since the last load
+shift, modulo ``CHAIN_DEPTH``, in an 8-bit register that the configuration
+reset does not clear. A count ``k`` other than 0 means that a readback was
+left before its end, by a configuration reset, by ``CONTROL.USER`` = 1 or
+by another ``READBACK_START``, and that every chain stands ``k`` frames on
+from where the load left it. The controller then returns the chains with
+recirculating shifts, one per cycle, before they are used again:
+
+* A ``READBACK_START`` with the count at ``k``, after any pending shift,
+  keeps ``STATUS.MODE_BUSY`` high for ``CHAIN_DEPTH - k`` cycles, then makes
+  its own shift, so the reads that follow return frame 0 onwards. While
+  ``MODE_BUSY`` is high the word index stays at tile 0, a read returns
+  tile 0's ``cfg_frame_out`` and advances nothing, and ``FRAME_DATA`` and
+  ``READBACK_START`` are refused and set ``STATUS.ERROR``.
+* A ``CONTROL`` write with ``USER`` = 1 ends any active readback. The
+  request to the user domain rises ``CHAIN_DEPTH - k`` cycles later, once the
+  chains stand as loaded (section 5.4).
+
+With the count at 0 neither adds a cycle. A load shift clears the count,
+because the load replaces the frames. The count has no reset value, so
+after power-up it is undefined, like the configuration, until the first
+load shift.
+
 5.4 Modes and the mode change
 -----------------------------
 
 ``CONTROL.USER`` is the user-mode request level. It crosses to the user
-domain through a two-flop synchronizer. The user-domain mode register holds
+domain as a register that follows ``CONTROL.USER``, except that it rises
+only once the chains stand as loaded (section 5.3), through a two-flop
+synchronizer. The user-domain mode register holds
 the array live flag and the eight tile enables:
 
 * While the synchronized request is 0, the live flag and every tile enable
@@ -422,7 +447,8 @@ the array live flag and the eight tile enables:
 All eight tile user-clock gates and the live flag therefore change on one
 edge. The live flag returns to the configuration domain through a two-flop
 synchronizer as the user-mode acknowledge, read as ``STATUS.USER_ACTIVE``.
-``STATUS.MODE_BUSY`` is high while the request and the acknowledge differ.
+``STATUS.MODE_BUSY`` is high while ``CONTROL.USER`` and the acknowledge
+differ, and while a ``READBACK_START`` waits for the chains (section 5.3).
 The controller opens no configuration clock gate while the acknowledge is 1,
 so a shift never overlaps a running tile user clock.
 
@@ -494,7 +520,10 @@ Reset            Minimum length                       Effect alone
                  ``user_clk`` running                 edge that first samples the reset low does not happen,
                                                       so its frame is lost. ``reg_ack`` is low. In user mode
                                                       the request falls, so user mode ends through the
-                                                      ordinary handshake. Configuration bits are kept
+                                                      ordinary handshake. Configuration bits and the count
+                                                      of recirculating shifts are kept, so the chains of a
+                                                      readback that the reset ends are returned before the
+                                                      next readback or user mode (section 5.3)
 ``user_rst_n``   2 ``user_clk`` cycles                With the port first sampled low at edge k, the I/O
                                                       registers load 0 from edge k, and the fabric is held
                                                       and every slice flop loads its initial value from
