@@ -37,6 +37,11 @@ the following rules require.
   that the power-up configuration bits close can run.
 * A memory slice that writes or shifts in the cycle in which ``user_rst_n``
   falls while ``cfg_rst_n`` is low is left with undefined contents.
+* After power-up a bitstream is loaded before the first readback or entry
+  to user mode. Until the first load the count of recirculating shifts is
+  undefined, so such a readback or entry can first wait up to 174
+  ``cfg_clk`` cycles with ``STATUS.MODE_BUSY`` high, and in a four-state
+  simulation its ``STATUS`` and mode request stay unknown.
 
 Both resets are synchronous: the SoC drives them from registers on their own
 clocks, with the input delays that the port budgets allow (45% of the user
