@@ -492,3 +492,75 @@ is given with its disposition.
      - The sign-off modes are ``user``, ``config`` and ``shift``; the
        implementation mode is the flow's superset and is not signed off.
      - Sign-off ``slack``.
+
+6 Readback and hand-off findings
+================================
+
+Release 1.4 answers the findings below, which concern the configuration
+controller, the hand-off data and the landing checks of release 1.3. Each
+is given with its disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - RB-1
+     - A readback left before its end, by the configuration reset, by
+       ``CONTROL.USER`` = 1 or by another ``READBACK_START``, left every
+       chain as many frames on as it had read. A later readback returned
+       the wrong frames and user mode ran a configuration that was never
+       loaded.
+     - Critical
+     - Mended in the controller (specification, section 5.3): a count of
+       the recirculating shifts since the last load survives the reset, and
+       the chains are returned before the next readback and before the
+       tiles start, with ``STATUS.MODE_BUSY`` high.
+     - Runs ``readback_reset``, ``readback_user`` and
+       ``readback_restart``, each failing on the earlier controller.
+   * - RB-2
+     - The tile's handed-over timing models were written in mode ``user``,
+       in which ``cfg_clk`` is held, so they had no arc on ``cfg_clk``.
+     - Major
+     - The tile's models are written in the implementation mode, as the
+       top was laid out and signed off with them (integration notes,
+       section 7).
+     - ``rebuilt`` in each whole run.
+   * - RB-3
+     - The route delay table had no launch, capture or clock rows, so no
+       route could be summed end to end, and it was written for the
+       1.05 GHz part only.
+     - Major
+     - Rows added and a table written for each grade, with the routes that
+       the data cannot time listed as misses (specification, section 8).
+     - ``make delay-check``.
+   * - RB-4
+     - The landing checks ran no coverage after the RTL freeze.
+     - Minor
+     - Coverage added to both levels' bench steps.
+     - ``make check``.
+   * - RB-5
+     - The configuration reset's minimum length of eight ``cfg_clk`` cycles
+       did not cover the mode handshake at a user clock below about
+       200 MHz.
+     - Major
+     - The length is stated as eight ``cfg_clk`` cycles, and four
+       ``user_clk`` cycles plus three ``cfg_clk`` cycles (specification,
+       section 6).
+     - None: the runs use the rated clocks.
+   * - RB-6
+     - The tool row of the tile's loop items rested on a reduced case that
+       did not show a fault: with the OR gate's feedback arc disabled, the
+       timer's cut coincides with the disabled arc.
+     - Major
+     - The sign-off session's cut list was traced on the routed tile of
+       both grades. Every loop through each cut is already opened by the
+       break points, the timer cuts the same arcs with and without the
+       constraints, and a three-cell ring with the AND gate's arc disabled
+       reproduces it. No constraint can name the cuts, so the row stays,
+       with the new case and figures.
+     - ``make check-loops`` and ``make flat-timing``, in the flow's timer.

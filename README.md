@@ -34,8 +34,8 @@ cuts.
 
 | Row | Cause |
 |---|---|
-| `efpga_tile:constrained:loops/*` and its early twin | tool: the sign-off's timer cuts loop arcs of its own choice whatever the constraints disable, 511 of them in user mode and 440 in config and shift; the flow's timer, on the same layout and constraints, cuts only at the documented break points. `make check-loops` and `make flat-timing` stand in |
-| `efpga_tile_1150mhz:constrained:loops/*` and its early twin | tool: as above, on the 1.15 GHz grade's tile, 523 cuts in user mode and 446 in config and shift (R28) |
+| `efpga_tile:constrained:loops/*` and its early twin | tool: the sign-off's timer cuts each loop at an arc of its own whatever the constraints disable, which a three-cell ring reproduces (`signoff/pending`); on the tile it cuts 511 arcs in user mode and 440 in config and shift that nothing disables, each on a loop that the break points already open, so paths through them go untimed in the sign-off session. The flow's timer times them (450 endpoints, worst setup slack 41.0 ps). `make check-loops` and `make flat-timing` stand in |
+| `efpga_tile_1150mhz:constrained:loops/*` and its early twin | tool: as above, on the 1.15 GHz grade's tile, 523 cuts in user mode and 446 in config and shift; the flow's timer reaches 193 endpoints through them, worst setup slack 8.2 ps |
 | `efpga_top:levels`, `efpga_top_1150mhz:levels` | tool: follow from the loop rows, the only items that each grade's tile leaves open; a tile run that is OPEN leaves the top's level check open |
 
 ## Targets and results
