@@ -125,7 +125,7 @@ fails where the table's sums do not bound it.
 3 1.05 GHz part
 ===============
 
-The figures of this section are of the layouts of run B30, written by
+The figures of this section are of the layouts of run R31, written by
 ``make delay-table``. The user clock's period is 952 ps.
 
 3.1 Launch, route and logic stages
@@ -142,11 +142,11 @@ Launch          Tile ``user_clk`` pin     Switch-box output            512   442
 Launch          Tile ``user_clk`` pin     LUT input                    192   493     794     255     399
 Launch          Tile ``user_clk`` pin     Carry select output          8     580     889     301     467
 Launch          Tile ``user_clk`` pin     Combinational output         16    617     1041    318     514
-I/O launch      Block ``user_clk`` port   South input pin, row 0       128   613     691     318     353
+I/O launch      Block ``user_clk`` port   South input pin, row 0       128   613     717     317     365
 Switch box      Switch-box output         Next switch-box output       448   70      460     38      241
 Switch box      Track input pin           Switch-box output            512   102     253     55      135
 Switch box      Switch-box output         Track output pin             320   33      84      16      43
-Channel         Track output pin          Neighbour's track input pin  1792  0       1       0       1
+Channel         Track output pin          Neighbour's track input pin  1776  0       1       0       1
 Crossbar input  Switch-box output         LUT input                    192   149     514     75      277
 Crossbar input  Track input pin           LUT input                    192   153     617     79      306
 Carry operand   LUT input 1 or 2          Carry select output          8     61      195     36      100
@@ -185,7 +185,7 @@ Switch-box output        Bypass, CE, SR, carry-in or WE to a flop or memory bit 
 Track input pin          Bypass, CE, SR, carry-in or WE to a flop or memory bit  1216  -144    148     -73     100
 Combinational output     Bypass, CE, SR, carry-in or WE to a flop or memory bit  1216  -159    444     -76     247
 LUT D input              RAM64 write address to a memory bit                     1024  -189    87      -105    36
-South output pin, row 0  Strip to an output register, from the block's port      128   -534    -425    -280    -227
+South output pin, row 0  Strip to an output register, from the block's port      128   -534    -411    -279    -222
 =======================  ======================================================  ====  ======  ======  ======  ======
 
 3.3 Clock arrival
@@ -201,18 +201,18 @@ Tile ``user_clk`` pin    Slice flops of cluster 0       48    306     320     15
 Tile ``user_clk`` pin    Slice flops of cluster 1       48    303     318     156     165
 Tile ``user_clk`` pin    Slice flops of cluster 2       48    305     322     156     166
 Tile ``user_clk`` pin    Slice flops of cluster 3       48    304     319     158     166
-Block ``user_clk`` port  ``u_tile_0`` ``user_clk`` pin  1     234     253     125     133
-Block ``user_clk`` port  ``u_tile_1`` ``user_clk`` pin  1     236     255     126     135
-Block ``user_clk`` port  ``u_tile_2`` ``user_clk`` pin  1     239     258     128     136
-Block ``user_clk`` port  ``u_tile_3`` ``user_clk`` pin  1     237     255     127     135
-Block ``user_clk`` port  ``u_tile_4`` ``user_clk`` pin  1     237     252     134     142
-Block ``user_clk`` port  ``u_tile_5`` ``user_clk`` pin  1     238     253     135     143
-Block ``user_clk`` port  ``u_tile_6`` ``user_clk`` pin  1     240     255     137     144
-Block ``user_clk`` port  ``u_tile_7`` ``user_clk`` pin  1     238     254     136     143
+Block ``user_clk`` port  ``u_tile_0`` ``user_clk`` pin  1     235     254     126     135
+Block ``user_clk`` port  ``u_tile_1`` ``user_clk`` pin  1     234     253     126     134
+Block ``user_clk`` port  ``u_tile_2`` ``user_clk`` pin  1     234     252     125     134
+Block ``user_clk`` port  ``u_tile_3`` ``user_clk`` pin  1     235     253     125     134
+Block ``user_clk`` port  ``u_tile_4`` ``user_clk`` pin  1     236     251     135     142
+Block ``user_clk`` port  ``u_tile_5`` ``user_clk`` pin  1     239     254     137     144
+Block ``user_clk`` port  ``u_tile_6`` ``user_clk`` pin  1     236     251     134     142
+Block ``user_clk`` port  ``u_tile_7`` ``user_clk`` pin  1     235     250     134     141
 =======================  =============================  ====  ======  ======  ======  ======
 
 The latest arrival at a tile pin less the earliest at another is at most
-23 ps at SS and 19 ps at FF.
+20 ps at SS and 19 ps at FF.
 
 3.4 Worked example
 ------------------
@@ -227,25 +227,25 @@ the capturing tile's clock subtracted.
 ==============================  ========  =======  ========  =======
 Stage                           SS setup  SS hold  FF setup  FF hold
 ==============================  ========  =======  ========  =======
-Clock arrival at ``u_tile_0``   253       234      133       125
+Clock arrival at ``u_tile_0``   254       235      135       126
 Launch in ``u_tile_0``          699       442      353       231
 East output of ``u_tile_0``     84        33       43        16
 Channel wire                    1         0        1         0
 Switch box of ``u_tile_1``      253       102      135       55
 Crossbar input of ``u_tile_1``  514       149      277       75
 Capture in ``u_tile_1``         216       -180     111       -87
-Clock arrival at ``u_tile_1``   -236      -255     -126      -135
-Sum                             1783      526      927       280
+Clock arrival at ``u_tile_1``   -234      -253     -126      -134
+Sum                             1787      529      929       281
 ==============================  ========  =======  ========  =======
 
-The setup sum at SS exceeds the 952 ps period by 831 ps, so the table
+The setup sum at SS exceeds the 952 ps period by 835 ps, so the table
 does not pass a route of this shape at this grade.
-The least hold sum is 280 ps. Both are before the bitstream timer's margin.
+The least hold sum is 281 ps. Both are before the bitstream timer's margin.
 
 4 1.15 GHz grade
 ================
 
-The figures of this section are of the layouts of run B30, written by
+The figures of this section are of the layouts of run R32, written by
 ``make delay-table GRADE=1150mhz``. The user clock's period is 869 ps.
 
 4.1 Launch, route and logic stages
@@ -262,7 +262,7 @@ Launch          Tile ``user_clk`` pin     Switch-box output            512   406
 Launch          Tile ``user_clk`` pin     LUT input                    192   439     756     231     379
 Launch          Tile ``user_clk`` pin     Carry select output          8     574     885     301     457
 Launch          Tile ``user_clk`` pin     Combinational output         16    548     1034    283     524
-I/O launch      Block ``user_clk`` port   South input pin, row 0       128   572     659     297     336
+I/O launch      Block ``user_clk`` port   South input pin, row 0       128   567     650     294     332
 Switch box      Switch-box output         Next switch-box output       448   66      489     34      257
 Switch box      Track input pin           Switch-box output            512   91      262     51      143
 Switch box      Switch-box output         Track output pin             320   19      60      12      35
@@ -305,7 +305,7 @@ Switch-box output        Bypass, CE, SR, carry-in or WE to a flop or memory bit 
 Track input pin          Bypass, CE, SR, carry-in or WE to a flop or memory bit  1216  -126    161     -64     103
 Combinational output     Bypass, CE, SR, carry-in or WE to a flop or memory bit  1216  -109    473     -49     274
 LUT D input              RAM64 write address to a memory bit                     1024  -158    96      -85     42
-South output pin, row 0  Strip to an output register, from the block's port      128   -487    -391    -258    -207
+South output pin, row 0  Strip to an output register, from the block's port      128   -491    -388    -258    -206
 =======================  ======================================================  ====  ======  ======  ======  ======
 
 4.3 Clock arrival
@@ -321,18 +321,18 @@ Tile ``user_clk`` pin    Slice flops of cluster 0       48    264     280     13
 Tile ``user_clk`` pin    Slice flops of cluster 1       48    265     279     137     144
 Tile ``user_clk`` pin    Slice flops of cluster 2       48    264     281     139     147
 Tile ``user_clk`` pin    Slice flops of cluster 3       48    255     276     131     140
-Block ``user_clk`` port  ``u_tile_0`` ``user_clk`` pin  1     234     253     126     134
-Block ``user_clk`` port  ``u_tile_1`` ``user_clk`` pin  1     234     252     126     134
-Block ``user_clk`` port  ``u_tile_2`` ``user_clk`` pin  1     236     255     125     134
-Block ``user_clk`` port  ``u_tile_3`` ``user_clk`` pin  1     233     251     124     132
-Block ``user_clk`` port  ``u_tile_4`` ``user_clk`` pin  1     238     253     136     144
-Block ``user_clk`` port  ``u_tile_5`` ``user_clk`` pin  1     239     254     137     144
-Block ``user_clk`` port  ``u_tile_6`` ``user_clk`` pin  1     235     250     133     140
-Block ``user_clk`` port  ``u_tile_7`` ``user_clk`` pin  1     235     250     133     140
+Block ``user_clk`` port  ``u_tile_0`` ``user_clk`` pin  1     233     252     125     134
+Block ``user_clk`` port  ``u_tile_1`` ``user_clk`` pin  1     236     255     127     136
+Block ``user_clk`` port  ``u_tile_2`` ``user_clk`` pin  1     235     253     125     133
+Block ``user_clk`` port  ``u_tile_3`` ``user_clk`` pin  1     232     250     123     132
+Block ``user_clk`` port  ``u_tile_4`` ``user_clk`` pin  1     235     251     134     142
+Block ``user_clk`` port  ``u_tile_5`` ``user_clk`` pin  1     239     254     136     144
+Block ``user_clk`` port  ``u_tile_6`` ``user_clk`` pin  1     235     250     133     141
+Block ``user_clk`` port  ``u_tile_7`` ``user_clk`` pin  1     233     248     132     140
 =======================  =============================  ====  ======  ======  ======  ======
 
 The latest arrival at a tile pin less the earliest at another is at most
-22 ps at SS and 21 ps at FF.
+23 ps at SS and 21 ps at FF.
 
 4.4 Worked example
 ------------------
@@ -347,17 +347,17 @@ the capturing tile's clock subtracted.
 ==============================  ========  =======  ========  =======
 Stage                           SS setup  SS hold  FF setup  FF hold
 ==============================  ========  =======  ========  =======
-Clock arrival at ``u_tile_0``   253       234      134       126
+Clock arrival at ``u_tile_0``   252       233      134       125
 Launch in ``u_tile_0``          624       406      323       213
 East output of ``u_tile_0``     60        19       35        12
 Channel wire                    1         0        1         0
 Switch box of ``u_tile_1``      262       91       143       51
 Crossbar input of ``u_tile_1``  552       147      286       75
 Capture in ``u_tile_1``         210       -156     117       -75
-Clock arrival at ``u_tile_1``   -234      -252     -126      -134
-Sum                             1728      490      914       267
+Clock arrival at ``u_tile_1``   -236      -255     -127      -136
+Sum                             1724      486      912       265
 ==============================  ========  =======  ========  =======
 
-The setup sum at SS exceeds the 869 ps period by 859 ps, so the table
+The setup sum at SS exceeds the 869 ps period by 855 ps, so the table
 does not pass a route of this shape at this grade.
-The least hold sum is 267 ps. Both are before the bitstream timer's margin.
+The least hold sum is 265 ps. Both are before the bitstream timer's margin.
