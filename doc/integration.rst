@@ -175,20 +175,20 @@ for the committed files and for the GDS of the release runs.
 View                            1.05 GHz            1.15 GHz
 ==============================  ==================  ==================
 ``efpga_top.lef``               532f73b9793818a0    532f73b9793818a0
-``efpga_top_SS.lib``            729cd4f3c246a963    ff7f12dfe59d2d50
-``efpga_top_TT.lib``            06e0892edeaf3f63    b5f5d0bd7835d02c
-``efpga_top_FF.lib``            c63d203b9817fe5f    12322d22dddfebae
-``efpga_top_user.sdc``          d3039a91a1a6b14c    f0484c5bf1b60c95
-``efpga_top_config.sdc``        117dee21b0aed114    5cdda33321ea79c6
-``efpga_top_shift.sdc``         76669e7f2854f791    f67b96b63fd3a337
+``efpga_top_SS.lib``            1e2d0969a9de7658    f7dc8a207a815dfd
+``efpga_top_TT.lib``            476c3e1d285fb1e0    5edd8fefecf22078
+``efpga_top_FF.lib``            83926a612d587d80    f289ffccd1824018
+``efpga_top_user.sdc``          4349670c5b3436e2    9641e200253f1f57
+``efpga_top_config.sdc``        002d8105c1bcf018    beffd81d73f159e8
+``efpga_top_shift.sdc``         be68c99e6a73bad0    8f7521333d4d6c55
 ``efpga_tile.lef``              48d5263e1e2af779    48d5263e1e2af779
-``efpga_tile_SS.lib``           949386c5ae9193f6    366c774e950e2e19
-``efpga_tile_TT.lib``           1d0012b6aacd3043    dae96609276abfd8
-``efpga_tile_FF.lib``           f8e29eb8b71583e2    7ae7eba15a864118
+``efpga_tile_SS.lib``           58c9e3dbab55ead2    387d85c8d4971b72
+``efpga_tile_TT.lib``           c3ef4072949fecd0    92bc946bad8af295
+``efpga_tile_FF.lib``           01d9ad2351386800    b95d72c48d1c4bc0
 ``efpga_tile_user.sdc``         7db2818f9259d58a    1e0bfddb8e6666c7
 ``efpga_tile_config.sdc``       e32f944b609744be    39d9b7f264cf20d7
 ``efpga_tile_shift.sdc``        89755a4d39610046    76cc33c6aea391b7
-``efpga_top.gds``               77b6be2a4dcbcabf    2f60f448037b4e8f
+``efpga_top.gds``               9b23b3344fd8e12f    7559822c33ad8b95
 ``efpga_tile.gds``              d57e2db0617f353e    437c8ff7f2668740
 ==============================  ==================  ==================
 
