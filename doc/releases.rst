@@ -33,6 +33,11 @@ Release  Design commit   Runs                Change from the release before
 1.3      917c869 (1.05)  R26, R27, R28       The 1.15 GHz speed grade beside the 1.05 GHz
          eee6aff (1.15)                      part; committed hand-off views under the
                                              sign-off's rebuilt check; GDS without dates
+1.4      6b14f5e         R30, R31, R32       The configuration controller returns the
+                                             chains after a readback left before its
+                                             end, and the top is laid out again in both
+                                             grades; tile timing models with both
+                                             clocks; route delay table for each grade
 =======  ==============  ==================  ================================================
 
 2 Release 1.0
@@ -249,3 +254,38 @@ from them. The grade's worst tile path meets by 0.1 ps at sign-off. The
 tile's clock tree keeps its three gates in series (specification, section
 14.2). The placed cells stay 12 to 13% over the 310,000 of the plan in both
 grades.
+
+6 Release 1.4
+=============
+
+Release 1.4 mends the configuration controller. A readback left before its
+end, by the configuration reset, by ``CONTROL.USER`` = 1 or by another
+``READBACK_START``, left every chain rotated, so a later readback returned
+the wrong frames and user mode ran a configuration that was never loaded.
+The controller now counts the recirculating shifts since the last load and
+returns the chains before the next readback and before the tiles start
+(specification, section 5.3), and three testbench runs cover the three
+ways. The change is in the top alone: both grades' tops are laid out
+again, and their tiles keep the layouts of release 1.3. The tile's
+handed-over timing models are now written in the implementation mode, with
+both clocks, as the top was signed off with them. The route delay table
+gains launch, capture and clock rows and a section for each grade, with
+the routes that its data cannot time listed in the specification, section
+8. The landing checks run the coverage check at both levels.
+
+R30 traced the sign-off timer's loop cuts on both grades' tiles. The timer
+cuts loops that the constraints already open, and a ring of two gates
+reproduces it, so the loop rows stay as tool rows with that case. R31 and
+R32 are ``make signoff`` of both grades from clean checkouts of commit
+6b14f5e. Each level is OPEN with the open items of release 1.3 alone, and
+every project check passed (run record R31). The later commits change
+documents, run records, the pending rows' text and the route delay table.
+
+CI (``.ci/run``) on a clean clone of commit 0d54212 with an empty home
+passed 11 of 11 steps in 35.5 minutes beside R31 and R32, with the coverage
+check in each bench step (1.5 minutes at each level).
+
+Still open in release 1.4: neither grade is signed off, for the reasons of
+release 1.3. The grade's worst tile path meets by 0.1 ps at sign-off. The
+placed cells stay 12 to 13% over the 310,000 of the plan in both grades.
+

@@ -74,10 +74,10 @@ the runs took five times as long.
 2 Results
 =========
 
-The results of the sign-off command's function checks in runs R27 (the
-1.05 GHz part) and R28 (the 1.15 GHz grade, whose testbench runs at
-0.869 ns), each ``make signoff`` from a clean checkout of release 1.3, are
-given in the following table. Release 1.2 (R25) gave the 1.05 GHz figures.
+The results of the sign-off command's function checks in runs R31 (the
+1.05 GHz part) and R32 (the 1.15 GHz grade, whose testbench runs at
+0.869 ns), each ``make signoff`` from a clean checkout of release 1.4 with
+the twelve runs, are given in the following table.
 
 =====================================  ==============  ==============  ==============  ==============
 Check                                  Tile 1.05 GHz   Top 1.05 GHz    Tile 1.15 GHz   Top 1.15 GHz
@@ -86,38 +86,39 @@ Lock, design and bench                 pass            pass            pass     
 Mutants, all modules (bar 85%)         100%            96.7%           100%            96.7%
 Mutants, control logic (bar 70%)       100%            100%            100%            100%
 Coverage (90% lines and branches)      100%, 100%      100%, 100%      100%, 100%      100%, 100%
-Gate-level simulation                  18 of 18        18 of 18        18 of 18        18 of 18
+Gate-level simulation                  24 of 24        24 of 24        24 of 24        24 of 24
 =====================================  ==============  ==============  ==============  ==============
 
-Until R21 the nine runs of the top's synthesised netlist stopped at time 0
+Until R21 the runs of the top's synthesised netlist stopped at time 0
 from one random start, because the fabric's live flag could be high before
 the first clock edge. The two reset levels now hold the fabric from
 power-up.
 
-The configuration load has no stall cycle. Without netlist models the nine
-runs take about 27 s together in Verilator.
+The configuration load has no stall cycle. Without netlist models the
+twelve runs take 82 to 90 s together in the sign-off's Verilator harness,
+against the 40 s that the design file states, which the command notes as
+slowing its gate-level and mutant checks.
 
 The runs ``readback_reset``, ``readback_user`` and ``readback_restart``
-fail on the RTL of this release, in Verilator and in four states alike.
-The controller leaves every chain rotated by the recirculating shifts made
-so far, so a full readback after the reset returns frame ``f+3`` for frame
-``f`` and one after the restart frame ``f+6``, with every word wrong. In
-``readback_user`` the tiles run the configuration two frames on, so
-``user_out`` differs from the model from the first cycle after the user
-reset, and the readback after user mode has 906 of 1,400 words wrong. The
-rotated fabrics of the other two runs close loops that do not settle, so
-after the readback's mismatches the simulator stops in user mode
-(Verilator does not converge, and Poppy reports processes that wake each
-other without end) or the run ends with ``BENCH FAIL``. Each run ends
-within 15 s.
+pass from release 1.4 on. On the controller of release 1.3 they failed in
+Verilator and in four states alike. That controller left every chain
+rotated by the recirculating shifts made so far, so a full readback after
+the reset returned frame ``f+3`` for frame ``f`` and one after the restart
+frame ``f+6``, with every word wrong. In ``readback_user`` the tiles ran
+the configuration two frames on, so ``user_out`` differed from the model
+from the first cycle after the user reset, and the readback after user
+mode had 906 of 1,400 words wrong. The rotated fabrics of the other two
+runs closed loops that did not settle, so after the readback's mismatches
+the simulator stopped in user mode (Verilator did not converge, and the
+four-state simulator reported processes that wake each other without end)
+or the run ended with ``BENCH FAIL``. Each run ends within 15 s.
 
 3 Project checks
 ================
 
 The project's own checks cover what the sign-off command does not. Their
-results in run R27 (the 1.05 GHz part, the same figures as release 1.2's
-R25) are given in the following table, and the 1.15 GHz grade's (R28)
-after it.
+results in run R31 (the 1.05 GHz part) are given in the following table,
+and the 1.15 GHz grade's (R32) after it.
 
 ========================================  ===============================================================
 Check                                     Result
@@ -125,37 +126,36 @@ Check                                     Result
 Scan shift (``make scan-shift``)          Every chain of the tile and of the top flushed with zeros, a
                                           marker, 0101, 0011 and a random section at 10 ns; lengths and
                                           polarity as the netlist gives (tile 933 or 934 flops on chains
-                                          0 to 5 and 96 on 6 and 7; top 7,557 to 7,565 and 903); no wrong
+                                          0 to 5 and 96 on 6 and 7; top 7,558 to 7,567 and 903); no wrong
                                           bit; ``fabric_live`` and every ``e_out`` and ``w_out`` bit at 0
                                           while ``test_mode`` is high
-Four-state runs (``make four-state``)     Nine of nine on the RTL and on the routed netlists, with no
+Four-state runs (``make four-state``)     Twelve of twelve on the RTL and on the routed netlists, with no
                                           unknown ``reg_ack`` or ``reg_rdata`` after the power-up reset
                                           and no unknown ``user_out`` once every tile has run
-Flat timing (``make flat-timing``)        Setup 54.9 ps (SS), hold 7.6 ps (FF); skew across all
-                                          user-clock registers 92.0 ps at SS against 120 ps, 63.1 ps at
-                                          FF; shortest hop through a switch box 197.9 ps at SS and
-                                          103.4 ps at FF, longer than the skew plus 8 ps
+Flat timing (``make flat-timing``)        Setup 46.1 ps (SS), hold 7.6 ps (FF); skew across all
+                                          user-clock registers 89.3 ps at SS against 120 ps, 63.2 ps at
+                                          FF; shortest hop through a switch box 202.7 ps at SS and
+                                          105.5 ps at FF, longer than the skew plus 8 ps
 Loop check (``make check-loops``)         The break points cut every loop; the hold gates alone do too
 Equivalence (``make equivalence``)        Both levels' last netlists proved equal to the RTL
-Idle power (``make idle-power``)          1.612 mW idle against 133.2 mW virus for the eight tiles and the
-                                          top, 1.21%; in the virus window all 1,536 slice flops and all 64
+Idle power (``make idle-power``)          1.621 mW idle against 133.2 mW virus for the eight tiles and the
+                                          top, 1.22%; in the virus window all 1,536 slice flops and all 64
                                           carry-ins and carry-outs toggle once a cycle
 Drop maps (``make ir-maps``)              At 1.25 times the virus power the worst cell of the array drops
                                           1.74% on VDD and 2.00% on VSS against 3%, and no 5 um window is
                                           above its level's share
 ========================================  ===============================================================
 
-The 1.15 GHz grade's checks ran on R28's layouts: the flat timing, the
-scan shift and the four-state runs on a linked copy of R28's build at its
-commit (eee6aff), and the drop maps and the idle power on R29's top run
-with R28's tile run. The flat timing met in every mode and corner, with
-setup 35.7 ps at SS and hold 7.7 ps at FF, a skew across all user-clock
-registers of 89.9 ps at SS and 65.7 ps at FF, and a shortest hop through a
-switch box of 188.1 ps at SS and 98.2 ps at FF. The scan shift flushed
-every chain of both netlists with no wrong bit, and the four-state runs
-passed 9 of 9 on the RTL and 9 of 9 on the netlists at 0.869 ns. At 1.25
-times the virus power the worst cell of the array drops 2.01% on VDD and
-2.28% on VSS, with no 5 um window above its level's share. ``make idle-power`` gave 1.945 mW in the idle window against 150.7 mW in the virus window, 1.29%.
+The 1.15 GHz grade's checks ran in R32 on its own layouts. The flat
+timing met in every mode and corner, with setup 30.0 ps at SS and hold
+7.0 ps at FF, a skew across all user-clock registers of 91.0 ps at SS and
+65.6 ps at FF, and a shortest hop through a switch box of 189.1 ps at SS
+and 98.2 ps at FF. The scan shift flushed every chain of both netlists with
+no wrong bit, and the four-state runs passed 12 of 12 on the RTL and 12 of
+12 on the netlists at 0.869 ns. At 1.25 times the virus power the worst cell of the array drops
+2.01% on VDD and 2.28% on VSS, with no 5 um window above its level's
+share. ``make idle-power`` gave 1.953 mW in the idle window against
+150.7 mW in the virus window, 1.30%.
 
 Each check was seen to fail on a bad input: for the scan shift a cut chain
 link, flops swapped between chains, an open memory clock gate and a stuck

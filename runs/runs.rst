@@ -69,6 +69,11 @@ R27  Tile   Sign-off            25.2      \-        7.1   \-        0       42,8
 R27  Top    Sign-off            56.9      \-        8.6   \-        0       6,872
 R28  Tile   Sign-off 1.15 GHz   0.1       \-        13.3  \-        0       42,760
 R29  Top    Sign-off 1.15 GHz   50.0      \-        8.0   \-        0       6,560
+R30  Tile   Loop cuts (both)    \-        \-        \-    \-        \-      \-
+R31  Tile   Sign-off            25.2      \-        7.1   \-        0       42,833
+R31  Top    Sign-off            45.5      \-        9.4   \-        0       7,245
+R32  Tile   Sign-off 1.15 GHz   0.1       \-        13.3  \-        0       42,760
+R32  Top    Sign-off 1.15 GHz   29.6      \-        7.0   \-        0       6,772
 ===  =====  ==================  ========  ========  ====  ========  ======  ======
 
 Hold is the worst of SS and FF once the clock tree is built. Cells exclude
@@ -90,7 +95,11 @@ implementation mode (both clocks running); its record gives the signed-off
 modes. R27 and R28 are ``make signoff`` of release 1.3 from clean
 checkouts, the 1.05 GHz part and the 1.15 GHz grade, and R29 the grade's
 top sign-off again on R28's build after its configuration was corrected;
-R28's record describes R29 too.
+R28's record describes R29 too. R30 is the trace of the sign-off timer's
+loop cuts on the tiles of both grades (``--only constrained``). R31 and R32
+are ``make signoff`` of release 1.4 from clean checkouts, the 1.05 GHz part
+and the 1.15 GHz grade, with the readback mend in the top; their tiles'
+layouts are those of R27 and R28.
 Overflow counts the gcell edges short of tracks after global routing; the
 tracks over capacity that detailed routing absorbs are given in the
 records.
@@ -125,3 +134,5 @@ records.
    r26_grade_closure
    r27_release_signoff
    r28_grade_signoff
+   r30_loop_cuts
+   r31_release_signoff

@@ -43,37 +43,37 @@ efpga_top,bench_idle_end_ns,11915.3
 efpga_top,bench_idle_start_ns,5683.3
 efpga_top,bench_virus_end_ns,7775.3
 efpga_top,bench_virus_start_ns,5691.3
-efpga_top,cell_area_um2,832.343
+efpga_top,cell_area_um2,861.488
 efpga_top,core_area_um2,99318.8
 efpga_top,die_area_um2,100685
 efpga_top,excepted_endpoints,4791
 efpga_top,exceptions,13
-efpga_top,hold_slack_ns,0.008561
+efpga_top,hold_slack_ns,0.009398
 efpga_top,max_delays_ns,14.952
 efpga_top,multicycles,3
 efpga_top,period_ns,0.952
-efpga_top,power_mw,148.463
-efpga_top,setup_slack_ns,0.056896
-efpga_top,synth_cells,2912
-efpga_top,timed_endpoints,7984
-efpga_top,wire_length_um,142709
+efpga_top,power_mw,148.436
+efpga_top,setup_slack_ns,0.045487
+efpga_top,synth_cells,2961
+efpga_top,timed_endpoints,8044
+efpga_top,wire_length_um,141379
 efpga_top_1150mhz,bench_cfg_stall_cycles,0
 efpga_top_1150mhz,bench_cycles,1906
 efpga_top_1150mhz,bench_idle_end_ns,11379.3
 efpga_top_1150mhz,bench_idle_start_ns,5679.3
 efpga_top_1150mhz,bench_virus_end_ns,7595.3
 efpga_top_1150mhz,bench_virus_start_ns,5687.3
-efpga_top_1150mhz,cell_area_um2,828.552
+efpga_top_1150mhz,cell_area_um2,845.99
 efpga_top_1150mhz,core_area_um2,99318.8
 efpga_top_1150mhz,die_area_um2,100685
 efpga_top_1150mhz,excepted_endpoints,4828
 efpga_top_1150mhz,exceptions,13
-efpga_top_1150mhz,hold_slack_ns,0.008041
+efpga_top_1150mhz,hold_slack_ns,0.00705
 efpga_top_1150mhz,max_delays_ns,14.869
 efpga_top_1150mhz,multicycles,3
 efpga_top_1150mhz,period_ns,0.869
-efpga_top_1150mhz,power_mw,168.128
-efpga_top_1150mhz,setup_slack_ns,0.049984
-efpga_top_1150mhz,synth_cells,2911
-efpga_top_1150mhz,timed_endpoints,8000
-efpga_top_1150mhz,wire_length_um,140682
+efpga_top_1150mhz,power_mw,168.149
+efpga_top_1150mhz,setup_slack_ns,0.029583
+efpga_top_1150mhz,synth_cells,2956
+efpga_top_1150mhz,timed_endpoints,8060
+efpga_top_1150mhz,wire_length_um,141741

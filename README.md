@@ -12,25 +12,26 @@ configuration cycle.
 
 ![Top-level layout](doc/images/efpga_top.png)
 
-Release 1.3 adds the 1.15 GHz speed grade to the 1.05 GHz part of release
-1.2. Both grades are built from the same RTL into the same die, tile
-outline, pins and channels, so an SoC can place either in the same hole,
-and each is signed off against its own limits with its own views
-(specification, section 14; integration notes, section 8). The 1.05 GHz
-part is built as released, with its hand-off views now committed and
-compared with each build. Each release, with its commit and runs, is
+Release 1.4 mends the configuration controller, which left the
+configuration rotated when a readback was left before its end, and lays
+the top out again in both grades; the tiles' layouts are those of release
+1.3. It also hands over the tile's timing models with both clocks and a
+route delay table with launch, capture and clock rows for each grade.
+Both grades, 1.05 GHz and 1.15 GHz, are built from the same RTL into the
+same die, tile outline, pins and channels, so an SoC can place either in
+the same hole, and each is signed off against its own limits with its own
+views (specification, section 14; integration notes, section 8). Each release, with its commit and runs, is
 listed in [doc/releases.rst](doc/releases.rst). Neither grade is signed
 off at either level.
 
 | Grade | Build | Release run | Commit | Tile | Top | Project checks |
 |---|---|---|---|---|---|---|
-| 1.05 GHz | `make signoff` | R27 | 917c869 | OPEN, 28 passed; open: loop items (tool row) | OPEN, 30 passed; open: level check | all passed |
-| 1.15 GHz | `make signoff GRADE=1150mhz` | R28, R29 (top) | eee6aff (flow and tile), 81755b9 (top) | OPEN, 27 passed; open: loop items (tool row); record written | OPEN, 29 passed (R29); open: level check; record written | all passed (flat timing, scan shift, four-state runs, drop maps, idle power) |
+| 1.05 GHz | `make signoff` | R31 | 6b14f5e | OPEN, 27 passed; open: loop items (tool row); record written | OPEN, 29 passed; open: level check; record written | all passed |
+| 1.15 GHz | `make signoff GRADE=1150mhz` | R32 | 6b14f5e | OPEN, 27 passed; open: loop items (tool row); record written | OPEN, 29 passed; open: level check; record written | all passed (flat timing, scan shift, four-state runs, drop maps, idle power) |
 
 Every row of [signoff/pending](signoff/pending) is listed below with its
-cause. The loop rows were tried again in this release with the same
-command (signoff 1.6d) on the 1.05 GHz tile, and gave the same 511 and 440
-cuts.
+cause. The sign-off session's loop cuts were traced on both grades' tiles
+in run R30 (signoff 1.6d), whose record gives the reduced case.
 
 | Row | Cause |
 |---|---|
@@ -40,29 +41,28 @@ cuts.
 
 ## Targets and results
 
-The figures come from R27 (1.05 GHz, commit 917c869) and R28 (1.15 GHz,
-commit eee6aff), each one `make signoff` from a clean checkout with an
-empty home, and from R29, the 1.15 GHz top's sign-off again at commit
-81755b9 on R28's build, unless a cell names another run. Release 1.2's
-figures are in the release record. Slacks are the sign-off command's worst over every
+The figures come from R31 (1.05 GHz) and R32 (1.15 GHz), each one `make
+signoff` from a clean checkout of commit 6b14f5e with an empty home,
+unless a cell names another run. Earlier releases' figures are in the
+release record. Slacks are the sign-off command's worst over every
 mode and corner. The clock figures come from the flow's clock reports at
 SS and FF with extracted parasitics, and from the flat timing.
 
-| Target | Limit | 1.05 GHz (R27) | 1.15 GHz (R28, R29) | Status |
+| Target | Limit | 1.05 GHz (R31) | 1.15 GHz (R32) | Status |
 |---|---|---|---|---|
-| User clock, setup, every mode and corner | 0.952 ns (1.05 GHz), 0.869 ns (1.15 GHz); slack >= 0 | sign-off: tile 25.2 ps, top 56.9 ps; flat 54.9 ps | sign-off: tile 0.1 ps, top 50.0 ps; flat 35.7 ps | met |
-| Hold, every mode and corner | slack >= 0 | sign-off: tile 7.1 ps, top 8.6 ps; flat 7.6 ps | sign-off: tile 13.3 ps, top 8.0 ps; flat 7.7 ps | met |
+| User clock, setup, every mode and corner | 0.952 ns (1.05 GHz), 0.869 ns (1.15 GHz); slack >= 0 | sign-off: tile 25.2 ps, top 45.5 ps; flat 46.1 ps | sign-off: tile 0.1 ps, top 29.6 ps; flat 30.0 ps | met |
+| Hold, every mode and corner | slack >= 0 | sign-off: tile 7.1 ps, top 9.4 ps; flat 7.6 ps | sign-off: tile 13.3 ps, top 7.0 ps; flat 7.0 ps | met |
 | Skew inside a tile | 30 ps | 7.8 ps (SS), 11.6 ps (FF) | 9.6 ps (SS), 12.8 ps (FF) | met |
-| Skew between tile clock pins | 40 ps | 4.7 ps (SS), 11.2 ps (FF) | 4.3 ps (SS), 12.8 ps (FF) | met |
-| Skew across all user-clock registers (flat) | 120 ps | 92.0 ps at SS with on-chip variation (13.3 ps nominal), 63.1 ps at FF | 89.9 ps at SS with on-chip variation (14.6 ps nominal), 65.7 ps at FF | met |
-| User-clock insertion, port to registers | reported | 482.8 to 583.4 ps at SS (flat, earliest early to latest late) | 437.8 to 536.2 ps at SS (flat, earliest early to latest late); the tile's tree is 41 ps shorter (specification, section 14.2) | \- |
-| Shortest hop across a tile edge (flat) | skew + 8 ps | 197.9 ps against 100.0 ps (SS), 103.4 against 71.1 ps (FF) | 188.1 ps against 97.9 ps (SS), 98.2 against 73.7 ps (FF) | met |
-| Port registers from their mean | 5% of the period | tile 4.9 ps (SS), 6.9 ps (FF); top 2.4 ps (SS), 2.5 ps (FF), against 47.6 ps | tile 5.6 ps (SS), 8.6 ps (FF); top 3.7 ps (SS), 3.6 ps (FF), against 43.5 ps | met |
-| Clock slew at registers | 60 ps at TT | 33.9 ps at SS (tile), 30.2 ps (top) | 34.3 ps at SS (tile), 32.1 ps (top) | met |
+| Skew between tile clock pins | 40 ps | 3.2 ps (SS), 10.9 ps (FF) | 5.3 ps (SS), 12.7 ps (FF) | met |
+| Skew across all user-clock registers (flat) | 120 ps | 89.3 ps at SS with on-chip variation (13.2 ps nominal), 63.2 ps at FF | 91.0 ps at SS with on-chip variation (15.2 ps nominal), 65.6 ps at FF | met |
+| User-clock insertion, port to registers | reported | 482.3 to 580.1 ps at SS (flat, earliest early to latest late) | 437.1 to 536.5 ps at SS (flat, earliest early to latest late); the tile's tree is 41 ps shorter (specification, section 14.2) | \- |
+| Shortest hop across a tile edge (flat) | skew + 8 ps | 202.7 ps against 97.3 ps (SS), 105.5 against 71.2 ps (FF) | 189.1 ps against 99.0 ps (SS), 98.2 against 73.6 ps (FF) | met |
+| Port registers from their mean | 5% of the period | tile 4.9 ps (SS), 6.9 ps (FF); top 1.9 ps (SS), 1.8 ps (FF), against 47.6 ps | tile 5.6 ps (SS), 8.6 ps (FF); top 4.5 ps (SS), 4.0 ps (FF), against 43.5 ps | met |
+| Clock slew at registers | 60 ps at TT | 33.9 ps at SS (tile), 28.0 ps (top; `cfg_clk` 39.3 ps) | 34.3 ps at SS (tile), 30.7 ps (top; `cfg_clk` 37.7 ps) | met |
 | Tile outline and utilization | 62%, 2:1, same in both grades | 68.58 x 137.16 um; 61.3% at the floorplan | 68.58 x 137.16 um (the same abstract); 61.3% at the floorplan | met |
 | Channels between tiles | 10 um | 9.61 um (columns), 9.72 um (rows) | 9.61 um (columns), 9.72 um (rows) | met |
-| SLVT share | 32% per level | tile 8.9% of 42,038 cells, top 0.1% of 6,418, at placement | tile 13.0% of 41,766 cells, top 3.7% of 6,392, at placement | met |
-| Placed cells | about 310,000 | 349,536 (8 x 42,833 + 6,872), taps and fill excluded | 348,640 (8 x 42,760 + 6,560), taps and fill excluded | over by 12 to 13%; see the specification, section 2.1 |
+| SLVT share | 32% per level | tile 8.9% of 42,038 cells, top 1.5% of 6,607, at placement | tile 13.0% of 41,766 cells, top 4.2% of 6,298, at placement | met |
+| Placed cells | about 310,000 | 349,909 (8 x 42,833 + 7,245), taps and fill excluded | 348,852 (8 x 42,760 + 6,772), taps and fill excluded | over by 12 to 13%; see the specification, section 2.1 |
 | Configuration stalls | 0 | 0 (`test=workload`) | 0 (`test=workload`) | met |
 | Router violations | 0 | tile 0, top 0 | tile 0, top 0 | met |
 | DRC | no class beyond a stock block's | tile and top none beyond a stock block's | tile and top none beyond a stock block's | met |
@@ -70,11 +70,11 @@ SS and FF with extracted parasitics, and from the flat timing.
 | Mutants caught | 85% and 70% | tile 100% and 100%, top 96.7% and 100% | tile 100% and 100%, top 96.7% and 100% | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | met |
 | Scan shift | every chain | 0 bits wrong at both levels | 0 bits wrong at both levels | met |
-| Four-state runs | no unknown control output after reset | 9 of 9 on the RTL, 9 of 9 on the netlists | 9 of 9 on the RTL, 9 of 9 on the netlists, at 0.869 ns | met |
-| Power at the virus workload | reported | sign-off: tile 18.21 mW, array 148.46 mW; `make idle-power`: 133.2 mW for the eight tiles and the top | sign-off: tile 20.63 mW (leakage 0.072 mW), array 168.13 mW; `make idle-power`: 150.7 mW for the eight tiles and the top | \- |
-| Static IR drop at virus power | 0.8% tile, 1.6% top | tile 0.33% VDD, 0.34% VSS; top 1.09% VDD, 1.26% VSS | tile 0.40% VDD, 0.39% VSS; top 1.27% VDD, 1.43% VSS | met |
-| Static IR drop at 1.25 times virus power | 3% for the array | worst cell 1.74% VDD, 2.00% VSS; tile 0.41% and 0.42%, top 1.37% and 1.58%; no window above its share (`make ir-maps`) | worst cell 2.01% VDD, 2.28% VSS; tile 0.50% and 0.49%, top 1.59% and 1.79%; no window above its share (`make ir-maps`) | met |
-| Idle power over virus power | 15% | 1.21% (1.612 mW against 133.2 mW) | 1.29% (1.945 mW against 150.7 mW) | met |
+| Four-state runs | no unknown control output after reset | 12 of 12 on the RTL, 12 of 12 on the netlists | 12 of 12 on the RTL, 12 of 12 on the netlists, at 0.869 ns | met |
+| Power at the virus workload | reported | sign-off: tile 18.21 mW, array 148.44 mW; `make idle-power`: 133.2 mW for the eight tiles and the top | sign-off: tile 20.63 mW (leakage 0.072 mW), array 168.15 mW; `make idle-power`: 150.7 mW for the eight tiles and the top | \- |
+| Static IR drop at virus power | 0.8% tile, 1.6% top | tile 0.33% VDD, 0.34% VSS; top 1.13% VDD, 1.26% VSS | tile 0.40% VDD, 0.39% VSS; top 1.27% VDD, 1.43% VSS | met |
+| Static IR drop at 1.25 times virus power | 3% for the array | worst cell 1.74% VDD, 2.00% VSS; tile 0.41% and 0.42%, top 1.41% and 1.58%; no window above its share (`make ir-maps`) | worst cell 2.01% VDD, 2.28% VSS; tile 0.50% and 0.49%, top 1.58% and 1.79%; no window above its share (`make ir-maps`) | met |
+| Idle power over virus power | 15% | 1.22% (1.621 mW against 133.2 mW) | 1.30% (1.953 mW against 150.7 mW) | met |
 | Hand-off views equal to the build | `rebuilt` passes | 7 of 7 views at each level | 7 of 7 views at each level | met |
 | Sign-off | SIGNOFF PASS at both levels | tile OPEN (loop items, tool row), top OPEN (level check) | tile OPEN (loop items, tool row), top OPEN (level check) | open |
 
@@ -85,7 +85,7 @@ clock tree, grid) are in [doc/images](doc/images).
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit bf01021. Four changes came after it, each with
+The RTL was frozen at commit bf01021. Five changes came after it, each with
 its reason in the commit. The first is a named buffer at the tile's
 `carry_out` (commit e874e51), because the sign-off's comparison of the RTL
 with the layout cut the carry loop on opposite sides of the flow's port
@@ -96,8 +96,13 @@ the configuration chains (commit b10958e) and of the user port registers
 (commit 3ac2b6a), for the area recovery of release 1.2. Each of the last
 two was reviewed by a reviewer who had no part in it (plan review record,
 section 4). They are not an ECO: release 1.2 lays both levels out again on
-a new outline. Release 1.3 changes no RTL. A later change needs a reason
-from a report, a review or a failing test.
+a new outline. Release 1.3 changes no RTL. The fifth change, in release
+1.4, is the configuration controller's return of the chains after a
+readback left before its end (commits 3b7451b and baf47fc), because three
+testbench runs showed that such a readback left the configuration rotated
+(plan review record, section 6, RB-1). It changes the top alone, whose
+layout is made again in both grades; the tiles' layouts are unchanged. A
+later change needs a reason from a report, a review or a failing test.
 
 The die outline that the floorplan gives is 311.796 x 322.920 um, or
 100,685 um2, in both grades (release 1.1: 313.362 x 323.460 um). The tile is sized from its
