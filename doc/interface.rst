@@ -125,8 +125,9 @@ A ``READBACK_START`` write begins a readback. The eight reads of
 frame 1, and so on. The eighth read of frame ``CHAIN_DEPTH-1`` ends the
 readback and clears ``STATUS.READBACK_ACTIVE``. A complete readback leaves
 the configuration as it was, so user mode can follow at once. Reads may
-complete on every edge, starting in the cycle after the ``READBACK_START``
-write once ``STATUS.MODE_BUSY`` reads 0.
+complete on every edge from the cycle after the ``READBACK_START`` write,
+or, where the chains are first returned, from the cycle after
+``STATUS.MODE_BUSY`` reads 0.
 
 A readback may be left before its end, by the configuration reset, by
 ``CONTROL.USER`` = 1 or by another ``READBACK_START``. Its chains then
