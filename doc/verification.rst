@@ -213,6 +213,25 @@ command's runs.
   edge of a pending recirculating shift (after frames 0, 2 and 4). A
   readback left inside a frame, or in its last frames, is not run, and
   ``READBACK_ACTIVE`` after user mode has ended a readback is not checked.
+* The reference model does not model the controller's return of the
+  chains: for these runs it takes the chains back to their loaded frames
+  at the point where the readback is left, so it predicts the outcome and
+  not the cycles. The length of the ``MODE_BUSY`` wait (``CHAIN_DEPTH - k``
+  cycles) is not checked by any run, and a ``READBACK_START`` or user mode
+  before the first load, whose wait is unknown in four states, is not run.
+  No mutant of the new count fell in the sign-off's draw of R31 and R32.
+  Two further draws of the top's mutants (``--seed 2`` and ``--seed 3``,
+  on R31's design) took five mutants of the new logic (the waiting
+  ``READBACK_START``, the alignment term and the written ``CONTROL.USER``),
+  and every one was caught, by ``regport``, ``readback_user`` or
+  ``readback_reset``.
+* In the draw of ``--seed 3``, the condition ``srl_mode`` of the memory
+  slice's next table value stuck at 1 survives. That select differs from
+  the true one only in the two LUT modes (0 and 3), where the memory write
+  gate never opens (its enable requires RAM64 or SRL32), so the table never
+  loads its next value there and no run can observe the mutant. The same draw left a
+  crossbar term of one output stuck at 0, of the class of the crossbar
+  survivor above. The draw of ``--seed 2`` left only the edge gate above.
 * The configuration chains store the bits of odd frames inverted, and
   readback passes only through that stored form. A wrong mask on a bit
   that no case uses in user mode would therefore pass every run. The
