@@ -281,9 +281,10 @@ R32 are ``make signoff`` of both grades from clean checkouts of commit
 every project check passed (run record R31). The later commits change
 documents, run records, the pending rows' text and the route delay table.
 
-CI (``.ci/run``) on a clean clone of commit 0d54212 with an empty home
-passed 11 of 11 steps in 35.5 minutes beside R31 and R32, with the coverage
-check in each bench step (1.5 minutes at each level).
+CI (``.ci/run``) on a clean clone of commit 2133e3b with an empty home
+passed 11 of 11 steps in 31 minutes, with the coverage check in each bench
+step (1.3 to 1.4 minutes for each level's bench step). An earlier run on
+commit 0d54212, beside R31 and R32, took 35.5 minutes.
 
 Still open in release 1.4: neither grade is signed off, for the reasons of
 release 1.3. The grade's worst tile path meets by 0.1 ps at sign-off. The
