@@ -7,7 +7,7 @@ Busanport-EFPGA port timing
 ===========================
 
 The figures are read from the block's timing models at SS and FF, which
-``make views`` writes from the layout of run R24, each at its own corner
+``make views`` writes from the layout of run R31, each at its own corner
 from the constraints of mode ``user`` without port drivers. Every table
 is read at a clock transition of 20 ps and a data transition of
 20 ps at the block's pins, and outputs at a load of 3 fF. A bus is
@@ -32,8 +32,8 @@ arrival at any register and the latest, as the models give them.
 ============  ===========  ===========  =========  =========  ==============  ==============
 Clock         Earliest SS  Earliest FF  Latest SS  Latest FF  Min. period SS  Min. period FF
 ============  ===========  ===========  =========  =========  ==============  ==============
-``cfg_clk``   417.6        226.9        482.5      251.8      893.3           445.3
-``user_clk``  492.9        267.6        593.1      317.2      869.0           488.0
+``cfg_clk``   418.3        220.6        475.5      242.4      1102.3          544.8
+``user_clk``  492.6        267.7        591.9      317.4      866.2           486.1
 ============  ===========  ===========  =========  =========  ==============  ==============
 
 2 Inputs
@@ -46,14 +46,14 @@ arrive after that edge; the hold times are that much after it.
 ==============  ============  ====  ========  ========  =======  =======
 Input           Clock         Bits  Setup SS  Setup FF  Hold SS  Hold FF
 ==============  ============  ====  ========  ========  =======  =======
-``cfg_rst_n``   ``cfg_clk``   1     394.9     169.7     340.4    189.6
-``cfg_rst_n``   ``user_clk``  1     216.1     106.2     73.3     49.6
-``reg_addr``    ``cfg_clk``   16    371.2     162.7     322.6    182.1
-``reg_req``     ``cfg_clk``   1     344.9     144.4     286.5    163.5
-``reg_wdata``   ``cfg_clk``   32    -57.7     -55.7     350.2    195.7
-``reg_we``      ``cfg_clk``   1     346.4     145.6     283.0    163.5
-``user_in``     ``user_clk``  128   -263.4    -148.2    433.7    237.3
-``user_rst_n``  ``user_clk``  1     261.3     133.1     425.4    228.1
+``cfg_rst_n``   ``cfg_clk``   1     414.6     183.9     304.1    168.0
+``cfg_rst_n``   ``user_clk``  1     231.7     103.5     52.4     38.9
+``reg_addr``    ``cfg_clk``   16    387.8     183.5     307.2    168.0
+``reg_req``     ``cfg_clk``   1     335.4     151.1     289.9    157.6
+``reg_wdata``   ``cfg_clk``   32    -53.3     -42.9     333.4    182.2
+``reg_we``      ``cfg_clk``   1     329.2     148.5     294.2    160.6
+``user_in``     ``user_clk``  128   -259.8    -145.3    438.1    235.7
+``user_rst_n``  ``user_clk``  1     282.4     133.9     433.4    227.9
 ==============  ============  ====  ========  ========  =======  =======
 
 3 Outputs
@@ -65,10 +65,10 @@ earliest and latest.
 =============  ============  ====  ===========  ===========  =========  =========
 Output         Clock         Bits  Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  ============  ====  ===========  ===========  =========  =========
-``reg_ack``    ``cfg_clk``   1     597.7        313.8        633.9      332.5
-``reg_rdata``  ``cfg_clk``   32    576.0        304.6        1116.3     565.7
-``reg_rdata``  ``user_clk``  32    797.9        420.2        1620.2     828.2
-``user_out``   ``user_clk``  128   617.6        324.2        677.4      349.1
+``reg_ack``    ``cfg_clk``   1     570.9        294.1        603.2      310.7
+``reg_rdata``  ``cfg_clk``   32    585.8        302.2        1157.8     581.1
+``reg_rdata``  ``user_clk``  32    805.4        423.4        1374.1     713.4
+``user_out``   ``user_clk``  128   617.3        324.6        701.6      360.5
 =============  ============  ====  ===========  ===========  =========  =========
 
 4 Paths through the block
@@ -80,9 +80,9 @@ latest.
 =============  =============  ===========  ===========  =========  =========
 From           To             Earliest SS  Earliest FF  Latest SS  Latest FF
 =============  =============  ===========  ===========  =========  =========
-``cfg_rst_n``  ``reg_ack``    124.4        64.2         143.8      73.2
-``cfg_rst_n``  ``reg_rdata``  158.4        86.6         225.5      126.1
-``reg_addr``   ``reg_rdata``  125.6        70.4         278.4      153.5
-``reg_req``    ``reg_rdata``  129.0        71.3         184.4      106.1
-``reg_we``     ``reg_rdata``  134.4        74.4         198.8      113.7
+``cfg_rst_n``  ``reg_ack``    95.9         49.7         111.4      57.7
+``cfg_rst_n``  ``reg_rdata``  165.8        87.9         245.5      133.9
+``reg_addr``   ``reg_rdata``  152.9        81.3         301.1      164.5
+``reg_req``    ``reg_rdata``  138.2        74.5         208.5      116.3
+``reg_we``     ``reg_rdata``  142.3        77.4         218.8      121.4
 =============  =============  ===========  ===========  =========  =========

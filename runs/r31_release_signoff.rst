@@ -94,7 +94,9 @@ worked example's flat timing stayed within the table's sums.
 3 Not checked
 =============
 
-The port timing document was not written again, so its figures are those
-of release 1.2's top. The layout pictures are those of release 1.2's 1.05
-GHz part. The grade's worst tile path still meets by 0.1 ps at sign-off,
+The port timing document was written again from R31's views (``make
+port-timing``), for the 1.05 GHz part only, as before. The configuration
+clock's minimum period at SS rose from 893.3 to 1102.3 ps with the new
+controller logic, against the 4 ns period. The layout pictures of the
+1.05 GHz part were made again from its new top; the grade has none. The grade's worst tile path still meets by 0.1 ps at sign-off,
 with no ECO margin added.
