@@ -157,8 +157,8 @@ complete a partial frame.
 
 Software must wait until ``STATUS.MODE_BUSY`` reads 0 after each change of
 ``CONTROL.USER`` before it changes ``CONTROL`` again or starts a load or a
-readback, and after each ``READBACK_START`` before its first
-``READBACK_DATA`` read. A request withdrawn before its acknowledge has arrived can
+readback, and after a ``READBACK_START`` that returns the chains (section
+3.5) before its first ``READBACK_DATA`` read. A request withdrawn before its acknowledge has arrived can
 otherwise raise the acknowledge after configuration mode has resumed.
 
 4 Collisions
@@ -171,8 +171,11 @@ given in the following table.
 Case                                                   Outcome
 =====================================================  =====================================================
 ``FRAME_DATA`` write while a load shift is pending     The word is stored. The shift takes the earlier frame
-``READBACK_DATA`` read while a shift is pending        The read returns tile 0's word of the frame that
-                                                       the shift captures, and the next read tile 1's
+``READBACK_DATA`` read while a shift is pending        The read returns the word index's tile in the frame
+                                                       that the shift captures, and the next read the next
+                                                       tile's. The index is at tile 0 after a frame's
+                                                       eighth word, a frame's eighth read and a
+                                                       ``READBACK_START``
 ``READBACK_DATA`` read in the cycle after              The read returns frame 0 of tile 0, unless the
 ``READBACK_START``                                     chains are returning (next row)
 ``READBACK_DATA`` read while a ``READBACK_START``      The read returns tile 0's ``cfg_frame_out``. The

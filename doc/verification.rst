@@ -99,20 +99,6 @@ twelve runs take 82 to 90 s together in the sign-off's Verilator harness,
 against the 40 s that the design file states, which the command notes as
 slowing its gate-level and mutant checks.
 
-The runs ``readback_reset``, ``readback_user`` and ``readback_restart``
-pass from release 1.4 on. On the controller of release 1.3 they failed in
-Verilator and in four states alike. That controller left every chain
-rotated by the recirculating shifts made so far, so a full readback after
-the reset returned frame ``f+3`` for frame ``f`` and one after the restart
-frame ``f+6``, with every word wrong. In ``readback_user`` the tiles ran
-the configuration two frames on, so ``user_out`` differed from the model
-from the first cycle after the user reset, and the readback after user
-mode had 906 of 1,400 words wrong. The rotated fabrics of the other two
-runs closed loops that did not settle, so after the readback's mismatches
-the simulator stopped in user mode (Verilator did not converge, and the
-four-state simulator reported processes that wake each other without end)
-or the run ended with ``BENCH FAIL``. Each run ends within 15 s.
-
 3 Project checks
 ================
 

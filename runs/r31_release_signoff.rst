@@ -91,7 +91,25 @@ The route delay table and its check were written again on these layouts
 (``make delay-table`` and ``make delay-check``, both grades), and the
 worked example's flat timing stayed within the table's sums.
 
-3 Not checked
+3 Readback runs on the earlier controller
+=========================================
+
+The runs ``readback_reset``, ``readback_user`` and ``readback_restart``,
+which R31 and R32 passed, were first run on the controller of release 1.3,
+and failed in Verilator and in four states alike. That controller left
+every chain rotated by the recirculating shifts made so far, so a full
+readback after the reset returned frame ``f+3`` for frame ``f`` and one
+after the restart frame ``f+6``, with every word wrong. In
+``readback_user`` the tiles ran the configuration two frames on, so
+``user_out`` differed from the model from the first cycle after the user
+reset, and the readback after user mode had 906 of 1,400 words wrong. The
+rotated fabrics of the other two runs closed loops that did not settle, so
+after the readback's mismatches the simulator stopped in user mode
+(Verilator did not converge, and the four-state simulator reported
+processes that wake each other without end) or the run ended with ``BENCH
+FAIL``. Each of those runs ended within 15 s.
+
+4 Not checked
 =============
 
 The port timing document was written again from R31's views (``make

@@ -12,9 +12,9 @@ configuration cycle.
 
 ![Top-level layout](doc/images/efpga_top.png)
 
-Release 1.4 mends the configuration controller, which left the
-configuration rotated when a readback was left before its end, and lays
-the top out again in both grades; the tiles' layouts are those of release
+In release 1.4, after a readback left before its end, the configuration
+controller returns the chains to their loaded place ahead of the next
+readback or user mode, and the top is laid out again in both grades; the tiles' layouts are those of release
 1.3. It also hands over the tile's timing models with both clocks and a
 route delay table with launch, capture and clock rows for each grade.
 Both grades, 1.05 GHz and 1.15 GHz, are built from the same RTL into the
@@ -98,9 +98,8 @@ two was reviewed by a reviewer who had no part in it (plan review record,
 section 4). They are not an ECO: release 1.2 lays both levels out again on
 a new outline. Release 1.3 changes no RTL. The fifth change, in release
 1.4, is the configuration controller's return of the chains after a
-readback left before its end (commits 3b7451b and baf47fc), because three
-testbench runs showed that such a readback left the configuration rotated
-(plan review record, section 6, RB-1). It changes the top alone, whose
+readback left before its end (commits 3b7451b and baf47fc), for the
+finding RB-1 (plan review record, section 6). It changes the top alone, whose
 layout is made again in both grades; the tiles' layouts are unchanged. A
 later change needs a reason from a report, a review or a failing test.
 
